@@ -1,0 +1,119 @@
+// Parameters and constants shared by every unit of the engine (specification: all sections).
+package rim_pkg;
+
+  // SIZING
+  // Two lanes are selected at build time with +define+RIM_LANES_2.
+`ifdef RIM_LANES_2
+  localparam int unsigned FFT_LANES = 2;
+`else
+  localparam int unsigned FFT_LANES = 4;
+`endif
+  localparam int unsigned FFT_BFLY   = FFT_LANES / 2;  // butterflies
+  localparam int unsigned DECH_CTX   = 8 / FFT_LANES;  // trials per lane
+
+  // STREAM
+  localparam int unsigned CHIRP_LEN     = 512;
+  localparam int unsigned LATENCY       = 7360;   // two chirp intervals at 115 MHz
+  localparam int unsigned INTERVAL      = 3680;   // 32 us at 115 MHz
+  localparam int unsigned GAP_MAX       = 64;     // idle cycles that close a short chirp
+  localparam int unsigned DRAIN_LEAD    = 8;      // drain read issue to res_vld
+  localparam int unsigned READY_DELAY   = 8;      // job ready after the fill of its last sample
+  localparam int unsigned STATUS_PERIOD = 1024;   // core cycles between status copies
+
+  // ENGINE
+  // Worst-case engine time per job, used for the reservation (specification: Engine jobs).
+`ifdef RIM_LANES_2
+  localparam int unsigned W_MAX = 5700;
+`else
+  localparam int unsigned W_MAX = 3650;
+`endif
+  localparam int unsigned SEG_LEN  = 128;
+  localparam int unsigned L_MIN    = 8;
+
+  // REGISTER RING
+  localparam logic [7:0]  RING_NODE_ID = 8'h52;
+  localparam logic [15:0] RIM_ID       = 16'h5249;
+
+  localparam logic [6:0] A_ID          = 7'h00;
+  localparam logic [6:0] A_APPLY       = 7'h01;
+  localparam logic [6:0] A_THR         = 7'h02;
+  localparam logic [6:0] A_FLOOR_MIN   = 7'h03;
+  localparam logic [6:0] A_FLOOR_SHIFT = 7'h04;
+  localparam logic [6:0] A_SLOPE0      = 7'h08;
+  localparam logic [6:0] A_STATUS0     = 7'h10;
+  localparam int unsigned N_STATUS     = 16;
+
+  // status counter index (address A_STATUS0 + index)
+  localparam int unsigned S_BURSTS0     = 0;
+  localparam int unsigned S_REMOVED     = 4;
+  localparam int unsigned S_BLANK_LATER = 5;
+  localparam int unsigned S_BLANK_LONG  = 6;
+  localparam int unsigned S_BLANK_SHORT = 7;
+  localparam int unsigned S_OVERRUN     = 8;
+  localparam int unsigned S_CLOSED_END  = 9;
+  localparam int unsigned S_OFF_STROBE  = 10;
+  localparam int unsigned S_FRAME_SHORT = 11;
+  localparam int unsigned S_FRAME_EARLY = 12;
+  localparam int unsigned S_ENG_LAST    = 13;
+  localparam int unsigned S_ENG_MAX     = 14;
+  localparam int unsigned S_CHIRPS      = 15;
+
+  // configuration reset values
+  localparam logic [7:0]  THR_ON_RST      = 8'h40;   // 4.0
+  localparam logic [7:0]  THR_OFF_RST     = 8'h28;   // 2.5
+  localparam logic [15:0] FLOOR_MIN_RST   = 16'h0040;
+  localparam logic [2:0]  FLOOR_SHIFT_RST = 3'd4;
+  localparam logic [15:0] SLOPE_RST [8] = '{
+    16'sd4096, 16'sd5793, 16'sd8192, 16'sd11585,
+    -16'sd4096, -16'sd5793, -16'sd8192, -16'sd11585
+  };
+
+  // configuration set, as committed and as active for one chirp
+  typedef struct packed {
+    logic [7:0]       thr_on;
+    logic [7:0]       thr_off;
+    logic [15:0]      floor_min;
+    logic [2:0]       floor_shift;
+    logic [7:0][15:0] slope;
+  } cfg_t;
+
+  // NEWTON CONSTANTS
+  // Inverse normal matrix of (1, u, u^2) over N = 8, 16, 32, scaled by 2^(16+Q) and rounded;
+  // printed by model/rim_model.py --constants. Index 0: N = 8, 1: N = 16, 2: N = 32.
+  localparam logic signed [17:0] NEWTON_G00 [3] = '{18'sd75776,   18'sd74216,   18'sd73848};
+  localparam logic signed [17:0] NEWTON_G02 [3] = '{-18'sd2048,   -18'sd488,    -18'sd120};
+  localparam logic signed [17:0] NEWTON_G11 [3] = '{18'sd99864,   18'sd98690,   18'sd98400};
+  localparam logic signed [17:0] NEWTON_G20 [3] = '{-18'sd65536,  -18'sd124830, -18'sd123362};
+  localparam logic signed [17:0] NEWTON_G22 [3] = '{18'sd3121,    18'sd1469,    18'sd362};
+  localparam logic [4:0] NEWTON_Q0 [3] = '{5'd2, 5'd3,  5'd4};
+  localparam logic [4:0] NEWTON_Q1 [3] = '{5'd8, 5'd11, 5'd14};
+  localparam logic [4:0] NEWTON_Q2 [3] = '{5'd7, 5'd11, 5'd14};
+
+  // CORDIC
+  localparam int unsigned CORDIC_ITER = 16;
+  localparam logic signed [19:0] CORDIC_C = 20'sd28141;  // 2^16 / (K * sqrt(2))
+
+  // UNIT LATENCIES
+  localparam int unsigned CORDIC_LAT  = 18;  // in_vld to out_vld
+  localparam int unsigned CORDIC_TAGW = 10;
+
+  // FFT AND DECHIRP (rim_fft, rim_dechirp, rim_sram_bank)
+  localparam int unsigned FFT_BANK_RD_LAT = 3;  // rim_sram_bank rd_en to rd_vld
+  localparam int unsigned FFT_BFLY_LAT    = 3;  // butterfly operands to results
+  localparam int unsigned FFT_RD2WR_LAT   = FFT_BANK_RD_LAT + FFT_BFLY_LAT;  // bank read request to its write request
+  localparam int unsigned FFT_RD2WR_MAX   = 8;  // specification, FFT bank mapping
+  localparam int unsigned FFT_EXT_RD_LAT  = FFT_BANK_RD_LAT + 1;  // ext_rd_vld to ext_rd_rvld, output registered
+  localparam int unsigned DECH_LAT        = 4;  // rim_dechirp sample taken to wr_vld of context 0
+
+  // REGISTER RING NODE (rim_ring)
+  localparam int unsigned STATUS_CNT_W = $clog2(STATUS_PERIOD);
+  localparam cfg_t CFG_RST = '{
+    thr_on:      THR_ON_RST,
+    thr_off:     THR_OFF_RST,
+    floor_min:   FLOOR_MIN_RST,
+    floor_shift: FLOOR_SHIFT_RST,
+    slope:       {SLOPE_RST[7], SLOPE_RST[6], SLOPE_RST[5], SLOPE_RST[4],
+                  SLOPE_RST[3], SLOPE_RST[2], SLOPE_RST[1], SLOPE_RST[0]}
+  };
+
+endpackage
