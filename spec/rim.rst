@@ -23,7 +23,10 @@ Ports
 =====
 
 All signals are synchronous to the rising edge of the clock named. Inputs are
-sampled, outputs are launched, by registers at the ports.
+sampled, outputs are launched, by registers at the ports. A value presented in
+cycle *c* is on the port between rising edges c-1 and c and is sampled by the
+receiving register at edge *c*; an output presented in cycle *c* is therefore
+launched by its port register at edge c-1.
 
 =================  =====  ===  ========  =================================================
 Port               Dir    W    Clock     Function
@@ -85,7 +88,8 @@ Rotation  Gaps from sample 0  Offsets ``OFF[0..3]``
 ========  ==================  =====================
 
 The offsets of samples 1 to 3 select the rotation whose three offsets all match.
-If none matches, rotation 0 is used. The slot of sample *k* is
+If none matches, or the chirp holds fewer than four samples, rotation 0 is
+used. The slot of sample *k* is
 
     slot(k) = 23 * (k >> 2) + OFF[k & 3]
 
@@ -149,8 +153,9 @@ Detection starts at n = 7, when the window is full. From n = 7 on, per sample:
 * in a burst otherwise: stay; the floor is frozen.
 
 ``in_burst[n]`` is the state after sample *n*. At sample 0 of every chirp the
-detector returns to idle and clears its window. If the detector was in a burst
-at every sample from 7 to the last sample of the previous chirp, the floor is
+detector returns to idle and clears its window. If the previous accepted chirp
+held at least eight samples and the detector was in a burst at every sample
+from 7 to its last sample, the floor is
 reloaded at sample 0 with ``16*avg`` of that last sample, so that a gain step
 cannot hold a detector in a burst for ever (design review DR-5). A burst does
 not survive a chirp boundary.
@@ -171,6 +176,14 @@ with
 * ``end = n_b``; the burst closes at sample n\ :sub:`b` + 1, or at the end of
   the chirp if n\ :sub:`b` is its last sample (counted in ``closed_at_end``);
 * ``L = end - start + 1``;
+* the interfered range ``[istart, iend]`` with ``istart = max(start, n_a - 2)``,
+  or ``istart = start`` if n\ :sub:`a` = 7 (the burst was present when
+  detection began), and ``iend = max(istart, n_b - 7)``, and
+  ``Li = iend - istart + 1``. A strong
+  interferer crosses the on-threshold within one or two samples of its first
+  sample, and the moving average holds it for seven samples after its last, so
+  ``[start, end]`` is the range to blank and ``[istart, iend]`` the range to
+  estimate and subtract;
 * per channel, ``peak_c = max(avg_c[n])`` over n = n\ :sub:`a` .. n\ :sub:`b`;
   the reference channel is the one with the largest peak, the lowest index on
   a tie.
@@ -184,8 +197,9 @@ Per-sample class
 Each sample is written to the raw buffer seven samples after it arrived, when
 its class is final (the raw port delays the fill in its fill buffer):
 
-* in a later merged burst, or in the candidate at an index ``>= start + 128``:
-  written as zero in all four channels;
+* in a later merged burst, or in the candidate at an index
+  ``>= start + LONG_KEEP`` (``LONG_KEEP`` = 140): written as zero in all four
+  channels;
 * otherwise written as received.
 
 Sample *n* is written in the cycle after the detection of sample n + 7 has been
@@ -198,13 +212,19 @@ Outcome of the candidate
 ======================  =======================================================
 Candidate               Outcome
 ======================  =======================================================
-L < 8                   blanked, ``blank_short``: zeros over [start, end]
-L > 128                 blanked, ``blank_long``: zeros over [start, start+127]
-                        (the rest were zeroed at fill)
-8 <= L <= 128           removed by the engine if the job is accepted
+Li < 8                  blanked, ``blank_short``: zeros over [start, end]
+Li > 128                blanked, ``blank_long``: zeros over
+                        [start, min(end, start + LONG_KEEP - 1)] (the rest were
+                        zeroed at fill)
+8 <= Li <= 128          removed by the engine if the job is accepted
                         (``removed``), else blanked over [start, end]
                         (``overrun``)
 ======================  =======================================================
+
+A removed candidate's residuals are written over [istart, iend]; the samples
+of [start, end] outside that range leave as received. Because istart is at
+most five samples after start and end at most seven after iend, a candidate
+with Li <= 128 has no sample at or beyond ``start + LONG_KEEP``.
 
 A blanking job and an engine job for a candidate become ready after the fill
 write of the candidate's last sample (``end``) has been queued, so their writes
@@ -225,7 +245,7 @@ Engine jobs and the deadline
 ----------------------------
 
 The deadline of a job is the cycle in which the drain read of its first sample
-is issued, ``D = S_N + slot(start) + 7360 - DRAIN_LEAD`` (``DRAIN_LEAD`` is a
+is issued, ``D = S_N + slot(istart) + 7360 - DRAIN_LEAD`` (``DRAIN_LEAD`` is a
 constant of ``rim_pkg``). The sequencer reserves engine time with a worst-case
 figure ``W_MAX`` (``rim_pkg``; 3,650 cycles at four lanes, 5,700 at two). With ``T_r`` the
 ready cycle and ``R`` the end of the last reservation:
@@ -245,8 +265,8 @@ removed: one burst is cleared every second chirp (design review DR-2).
 Configuration snapshot
 ----------------------
 
-Ring writes go to staging registers. A write of 1 to ``APPLY`` commits all of
-them in one handshake into the core's committed set. At sample 0 of each chirp
+Ring writes go to staging registers. A write of exactly 1 to ``APPLY`` commits all
+of them in one handshake into the core's committed set. At sample 0 of each chirp
 the committed set is copied into the chirp's active set, used by the detectors
 for that chirp. When the candidate closes (before the next sample 0), the
 active slope grid is copied into the job, so a job always runs on the
@@ -256,9 +276,11 @@ configuration in force at its own chirp's sample 0, however long it waits
 Estimation
 ==========
 
-The job carries the raw set, ``start``, ``end``, ``L``, the reference channel
-*r* and the slope grid ``K[0..7]``. Below, ``x[n]`` is the reference channel's
-sample *n* and ``x_c[n]`` channel *c*'s, both as stored.
+The job carries the raw set, the interfered range as ``start`` = istart and
+``end`` = iend, so ``L`` = Li below, the reference channel *r* and the slope
+grid ``K[0..7]``. Below, ``x[n]`` is the reference channel's sample *n* and
+``x_c[n]`` channel *c*'s, both as stored. The segment centre is
+``ctr = (L - 1) >> 1``.
 
 Dechirp
 -------
@@ -267,17 +289,23 @@ Slope code ``K`` is signed 16-bit; the slope is ``k = K * 2^-19`` turns per
 sample squared, and a trial chirp is ``exp(j*2*pi*k*n^2/2)``. For each trial
 *t* = 0..7 and n = 0..127:
 
-* phase ``P_t[n] = (16 * K[t] * n^2) mod 2^24`` (units of 2\ :sup:`-24` turn);
-  the RTL accumulates it with ``F[0] = 16*K``, ``F[n+1] = F[n] + 32*K``,
+* phase ``P_t[n] = (16 * K[t] * (n - ctr)^2) mod 2^24`` (units of
+  2\ :sup:`-24` turn), referred to the segment centre so that the dechirped
+  tone of a matching trial lies near bin 0; the RTL accumulates it with
+  ``P[0] = 16*K*ctr^2``, ``F[0] = 16*K*(1 - 2*ctr)``, ``F[n+1] = F[n] + 32*K``,
   ``P[n+1] = P[n] + F[n]``, all mod 2\ :sup:`24`;
 * phasor index ``i = P_t[n] >> 16`` (8 bits) into the table ``PC[i]``,
   ``PS[i]`` (cos and sin, below);
-* input ``u[n] = x[start + n]`` for n < L, else 0 (zero padding);
-* output ``yr = (ur*PC + ui*PS + 2^14) >>> 15``,
-  ``yi = (ui*PC - ur*PS + 2^14) >>> 15``, 16 bits each.
+* input ``u[n] = x[start + n] >>> 4`` per component (12 bits) for n < L,
+  else 0 (zero padding); the estimate needs no more than 12 bits of the
+  interferer, and the narrower products keep the four lanes' sixteen
+  multipliers small;
+* output ``yr = (ur*PC + ui*PS + 2^7) >>> 8``,
+  ``yi = (ui*PC - ur*PS + 2^7) >>> 8``, 16 bits each.
 
-Phasor table: ``Q[j] = round(16384 * sin(2*pi*j/256))`` for j = 0..64 (round
-half away from zero), and for i = 0..255 with ``q = i >> 6`` and ``j = i & 63``:
+Phasor table: ``Q[j] = round(2047 * sin(2*pi*j/256))`` for j = 0..64 (round
+half away from zero, 12 bits), and for i = 0..255 with ``q = i >> 6`` and
+``j = i & 63``:
 
 ===  ===========  ===========
 q    PC[i]        PS[i]
@@ -317,15 +345,16 @@ m* < 64, else m* - 128.
 Window
 ------
 
-The fit window has N = 32 samples if L >= 32, 16 if L >= 16, else 8 (L >= 8 for
-every job), so short single bursts are still removed (second review case 2).
-The coarse start is ``t0 = start - m_s * 2^12 / K_c``; in integers
+The fit window has N = 32 samples if L >= 32, 24 if L >= 24, 16 if L >= 16,
+else 8 (L >= 8 for every job), so short single bursts are still removed
+(second review case 2; N chosen by the model study, Newton window study). The
+coarse start is ``t0 = start + ctr - m_s * 2^12 / K_c``; in integers
 
     q = sign(m_s*K_c) * ((2*|m_s|*4096 + |K_c|) div (2*|K_c|)),  0 if K_c = 0,
 
 clipped to -1024..1024, and the window centre
 
-    t_c = min(max(start - q, start + N/2), end - N/2 + 1)
+    t_c = min(max(start + ctr - q, start + N/2), end - N/2 + 1)
 
 so that the window ``[t_c - N/2, t_c + N/2 - 1]`` lies inside the merged burst
 (second review case 3). Inside the window the time variable is the odd integer
@@ -339,7 +368,7 @@ The interferer's phase is modelled in units of 2\ :sup:`-32` turn, modulo
 the coarse estimate (with ``t0`` unrounded, so no division is needed):
 
 * ``c2 = K_c * 2^10``;
-* ``c1 = K_c * 2^11 * (2*(t_c - start) - 1) + m_s * 2^24``;
+* ``c1 = K_c * 2^11 * (2*(t_c - start - ctr) - 1) + m_s * 2^24``;
 * ``c0 = theta[t_c] * 2^16 - c1 - c2`` (so the residual at u = 1 is zero);
 
 all mod 2\ :sup:`32`.
@@ -366,7 +395,8 @@ The constants are the inverse normal matrix of the basis (1, u, u\ :sup:`2`)
 over the window, scaled by 2\ :sup:`16+Q`, and rounded. With ``A = sum u^2``,
 ``B = sum u^4`` and ``D = N*B - A^2``: ``G00 = B/D``, ``G02 = G20 = -A/D``,
 ``G11 = 1/A``, ``G22 = N/D``. The integer values are in ``rim_pkg``
-(``NEWTON_G``) and are produced by ``model/rim_model.py --constants``.
+(``NEWTON_G``, indexed by the window code 0: N = 8, 1: 16, 2: 32, 3: 24) and
+are produced by ``model/rim_model.py --constants``.
 
 Synthesis and fit
 -----------------
