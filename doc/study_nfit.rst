@@ -13,7 +13,8 @@ bit-exact reference model:
 =====================================  =============  ===============================
 Command                                Cases          Rules
 =====================================  =============  ===============================
-``python3 model/study.py``             2,640 + 1,008  specification as it stands
+``python3 model/study.py``             2,640 + 1,008  specification as it stands, and
+                                                      the 16-bit dechirp (model-only)
 ``python3 model/study.py --before``    1,704          first revision (Before)
 =====================================  =============  ===============================
 
@@ -24,16 +25,16 @@ first in about 9 s.
 
 The rules compared:
 
-===============  ==================  ==============  ===============  ===============================
-Revision         Job range           Dechirp origin  Dechirp width    Window N
-===============  ==================  ==============  ===============  ===============================
-first (Before)   ``[start, end]``    segment start   16 bits          32, 16, 8 from L = 32, 16, 8
-second           ``[istart, iend]``  segment centre  16 bits          32, 24, 16, 8 from Li = 40, 24, 16
-third            as current          segment centre  16 bits          32, 24, 16, 8 from Li = 32, 24, 16
-current          ``[istart, iend]``, segment centre  12 bits          32, 24, 16, 8 from Li = 32, 24, 16
+===============  ====================  ==============  =============  ===============================
+Revision         Job range             Dechirp origin  Dechirp width  Window N
+===============  ====================  ==============  =============  ===============================
+first (Before)   ``[start, end]``      segment start   16 bits        32, 16, 8 from L = 32, 16, 8
+second           ``[istart, iend]``    segment centre  16 bits        32, 24, 16, 8 from Li = 40, 24, 16
+third            as current            segment centre  16 bits        32, 24, 16, 8 from Li = 32, 24, 16
+current          ``[istart, iend]``,   segment centre  12 bits        32, 24, 16, 8 from Li = 32, 24, 16
                  istart = start if
                  n_a = 7
-===============  ==================  ==============  ===============  ===============================
+===============  ====================  ==============  =============  ===============================
 
 Dechirp width 16 bits: ``u = x``, ``Q[j] = round(16384*sin(2*pi*j/256))``,
 products ``>>> 15``. 12 bits: ``u = x >>> 4``,
@@ -41,7 +42,7 @@ products ``>>> 15``. 12 bits: ``u = x >>> 4``,
 Dechirp). The second revision's rule is the N = 24 column of the Li 32-39
 row below; it differs from the current one nowhere else in this case set.
 The third revision differs from the current one only in the dechirp width
-and is the 16-bit column of Dechirp width below.
+and is the 16-bit column of the dechirp-width table (Results).
 
 Method
 ======
@@ -230,13 +231,17 @@ Findings
 **Dechirp width.** The 12-bit dechirp costs no suppression against the
 16-bit one: the median and the worst decile are equal in every band, on
 2,790 jobs. The peak moves in 43 jobs (1.5 %), 36 of them with Li < 24,
-where two trials or two bins are within a few LSB of each other; there the
-12-bit job is as often better as worse (median difference 0.0 dB, extremes
--4.6 and +16.2 dB). With ``x >>> 4`` the interferer of the weakest case
-(amplitude 8000 on the strongest channel, about 500 LSB after the shift)
-stays some 20 dB above the 40 LSB noise, which the shift scales alike; the
-dropped four bits carry only noise. The two jobs with Li >= 40 whose peak
-moves were at 0 dB with the 16-bit peak.
+where two trials or two bins lie within a few LSB of each other. In 37 of
+the 43 the suppression changes by less than 0.1 dB, because Newton
+converges to the same phase model from a neighbouring bin; the 12-bit job
+is better in three and worse in three. The extremes are single cases at
+midpoint slopes, where the estimator is marginal with either width: -4.6 dB
+(Li 18, K = 4870) and +16.2 dB (Li 55, K = -6889, where the 16-bit peak
+fails). The shift ``x >>> 4`` adds a truncation error of about
+``16/sqrt(12)`` = 4.6 LSB rms per component (input units) to an input that
+already carries 40 LSB rms of noise, and the 12-bit phasor's rounding error
+is at most half an LSB in 2047, about 2^-12 of full scale; neither shows
+against the noise.
 
 **Slope grid.** Slopes on the grid and at the quarter points behave alike.
 At the midpoints (and ±3000) the estimator fails in the worst decile from
