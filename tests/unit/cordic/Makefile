@@ -1,0 +1,27 @@
+ROOT  := $(abspath ../../..)
+RTL   ?= $(ROOT)/rtl
+BUILD ?= $(ROOT)/build/unit/cordic
+SEED  ?= 1
+
+VFLAGS := --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_rim_cordic --Mdir $(BUILD)/obj
+
+.PHONY: run bench lint clean
+
+run: lint bench
+
+bench: $(BUILD)/obj/Vtb_rim_cordic
+	python3 cordic_ref.py $(BUILD) $(SEED)
+	$(BUILD)/obj/Vtb_rim_cordic +dir=$(BUILD) > $(BUILD)/bench.log 2>&1 || true
+	grep -q "^BENCH" $(BUILD)/bench.log || echo "BENCH FAIL (simulation stopped)" >> $(BUILD)/bench.log
+	cat $(BUILD)/bench.log
+	grep -q "^BENCH PASS" $(BUILD)/bench.log
+
+$(BUILD)/obj/Vtb_rim_cordic: $(RTL)/rim_pkg.sv $(RTL)/rim_cordic.sv tb_rim_cordic.sv
+	mkdir -p $(BUILD)
+	verilator $(VFLAGS) $^
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rim_cordic $(RTL)/rim_pkg.sv $(RTL)/rim_cordic.sv
+
+clean:
+	rm -rf $(BUILD)
