@@ -1,0 +1,3 @@
+`verilator_config
+// SRAM behavioural models of the PDK are not lint clean
+lint_off -file "*RM_IHPSG13_*"
