@@ -29,6 +29,7 @@ package rim_pkg;
 `endif
   localparam int unsigned SEG_LEN  = 128;
   localparam int unsigned L_MIN    = 8;
+  localparam int unsigned LONG_KEEP = 140;  // candidate samples kept at fill: 128 plus the 12 detector margins
 
   // REGISTER RING
   localparam logic [7:0]  RING_NODE_ID = 8'h52;
@@ -78,16 +79,16 @@ package rim_pkg;
   } cfg_t;
 
   // NEWTON CONSTANTS
-  // Inverse normal matrix of (1, u, u^2) over N = 8, 16, 32, scaled by 2^(16+Q) and rounded;
-  // printed by model/rim_model.py --constants. Index 0: N = 8, 1: N = 16, 2: N = 32.
-  localparam logic signed [17:0] NEWTON_G00 [3] = '{18'sd75776,   18'sd74216,   18'sd73848};
-  localparam logic signed [17:0] NEWTON_G02 [3] = '{-18'sd2048,   -18'sd488,    -18'sd120};
-  localparam logic signed [17:0] NEWTON_G11 [3] = '{18'sd99864,   18'sd98690,   18'sd98400};
-  localparam logic signed [17:0] NEWTON_G20 [3] = '{-18'sd65536,  -18'sd124830, -18'sd123362};
-  localparam logic signed [17:0] NEWTON_G22 [3] = '{18'sd3121,    18'sd1469,    18'sd362};
-  localparam logic [4:0] NEWTON_Q0 [3] = '{5'd2, 5'd3,  5'd4};
-  localparam logic [4:0] NEWTON_Q1 [3] = '{5'd8, 5'd11, 5'd14};
-  localparam logic [4:0] NEWTON_Q2 [3] = '{5'd7, 5'd11, 5'd14};
+  // Inverse normal matrix of (1, u, u^2) over the window, scaled by 2^(16+Q) and rounded;
+  // printed by model/rim_model.py --constants. Window code 0: N = 8, 1: 16, 2: 32, 3: 24.
+  localparam logic signed [17:0] NEWTON_G00 [4] = '{18'sd75776,  18'sd74216,   18'sd73848,   18'sd98590};
+  localparam logic signed [17:0] NEWTON_G02 [4] = '{-18'sd2048,  -18'sd488,    -18'sd120,    -18'sd286};
+  localparam logic signed [17:0] NEWTON_G11 [4] = '{18'sd99864,  18'sd98690,   18'sd98400,   18'sd116711};
+  localparam logic signed [17:0] NEWTON_G20 [4] = '{-18'sd65536, -18'sd124830, -18'sd123362, -18'sd73327};
+  localparam logic signed [17:0] NEWTON_G22 [4] = '{18'sd3121,   18'sd1469,    18'sd362,     18'sd383};
+  localparam logic [4:0] NEWTON_Q0 [4] = '{5'd2, 5'd3,  5'd4,  5'd4};
+  localparam logic [4:0] NEWTON_Q1 [4] = '{5'd8, 5'd11, 5'd14, 5'd13};
+  localparam logic [4:0] NEWTON_Q2 [4] = '{5'd7, 5'd11, 5'd14, 5'd12};
 
   // CORDIC
   localparam int unsigned CORDIC_ITER = 16;
@@ -104,16 +105,57 @@ package rim_pkg;
   localparam int unsigned FFT_RD2WR_MAX   = 8;  // specification, FFT bank mapping
   localparam int unsigned FFT_EXT_RD_LAT  = FFT_BANK_RD_LAT + 1;  // ext_rd_vld to ext_rd_rvld, output registered
   localparam int unsigned DECH_LAT        = 4;  // rim_dechirp sample taken to wr_vld of context 0
+  localparam int unsigned DECH_INIT_LAT   = 10 - DECH_CTX;  // rim_dechirp start to the first cycle x_rdy can be high: last P[0] loaded 9 cycles after start, read in context DECH_CTX - 1
 
   // REGISTER RING NODE (rim_ring)
   localparam int unsigned STATUS_CNT_W = $clog2(STATUS_PERIOD);
-  localparam cfg_t CFG_RST = '{
-    thr_on:      THR_ON_RST,
-    thr_off:     THR_OFF_RST,
-    floor_min:   FLOOR_MIN_RST,
-    floor_shift: FLOOR_SHIFT_RST,
-    slope:       {SLOPE_RST[7], SLOPE_RST[6], SLOPE_RST[5], SLOPE_RST[4],
-                  SLOPE_RST[3], SLOPE_RST[2], SLOPE_RST[1], SLOPE_RST[0]}
+  // fields in cfg_t order, slope 7 down to slope 0
+  localparam cfg_t CFG_RST = {
+    THR_ON_RST, THR_OFF_RST, FLOOR_MIN_RST, FLOOR_SHIFT_RST,
+    SLOPE_RST[7], SLOPE_RST[6], SLOPE_RST[5], SLOPE_RST[4],
+    SLOPE_RST[3], SLOPE_RST[2], SLOPE_RST[1], SLOPE_RST[0]
   };
+
+  // CMAC (rim_cmac)
+  localparam int unsigned CMAC_LAT   = 4;   // op_vld to res_vld: input, half products, sums, result
+  localparam int unsigned CMAC_ACC_W = 41;  // 128 products of at most 2^31 per component, signed
+  localparam int unsigned CMAC_AMP_W = 18;  // specification, Synthesis and fit
+
+  // STREAM UNITS (rim_rawport, rim_envdet, rim_seq, rim_sram_raw)
+  // Stored samples must be at least SMP_GAP_MIN cycles apart; the strobe gives 5 and 6,
+  // so a sample one cycle off its strobe is still taken.
+  localparam int unsigned SMP_GAP_MIN  = 4;
+  localparam int unsigned GAP_SAT      = GAP_MAX + 1;               // saturation of the idle-cycle counters
+  localparam int unsigned DET_START    = 7;                         // first sample with a full window
+  localparam logic [20:0] FLOOR_MAX    = 21'h1F_FFFF;               // floor_q reset value and clip
+  localparam int unsigned FILL_SLOTS   = 8;                         // fill buffer entries, slot = sample count mod 8
+  localparam int unsigned ENG_QUEUE    = 8;                         // engine request queue entries
+  localparam int unsigned ENG_RDY_FREE = 5;                         // eng_req_rdy while this many entries are free
+  localparam int unsigned RAW_RD_LAT   = 3;                         // rim_sram_raw read request to rdat
+  localparam int unsigned DET_LAT      = 3;                         // rim_envdet in_vld to out_vld
+  localparam int unsigned SEQ_DET_LAT  = DET_LAT + 1;               // rim_seq smp_vld register to its detection register
+  localparam int unsigned TR_DELAY     = READY_DELAY - 2;           // ready marker register to the job decision
+  localparam int unsigned DRAIN_PAD    = DRAIN_LEAD - RAW_RD_LAT - 2;  // rim_seq drain issue register to drain_vld
+  localparam int unsigned DRAIN_START  = LATENCY - DRAIN_LEAD - 2;  // sample 0 register to the first drain decision
+  localparam int unsigned TIME_W       = 14;                        // time stamps, cover LATENCY plus one chirp
+  localparam int unsigned INTF_ONSET   = 2;                         // istart = n_a - INTF_ONSET (specification, Merged bursts)
+  localparam int unsigned INTF_TAIL    = 7;                         // iend = n_b - INTF_TAIL, at least istart
+  localparam logic [3:0][3:0][4:0] ROT_OFF = {                      // OFF[rotation][k & 3], rotation 3 first
+    {5'd17, 5'd11, 5'd6, 5'd0},
+    {5'd17, 5'd12, 5'd6, 5'd0},
+    {5'd18, 5'd12, 5'd6, 5'd0},
+    {5'd17, 5'd11, 5'd5, 5'd0}
+  };
+
+  // ENGINE SEQUENCER (rim_eng)
+  localparam int unsigned ENG_RAW_PIPE      = 1;  // rim stages each way between rim_eng and a raw port (microarchitecture, Conventions)
+  localparam int unsigned ENG_RAW_ALLOW     = 4;  // requests allowed after the last eng_req_rdy high cycle (microarchitecture, raw port engine interface)
+  localparam int unsigned ENG_RDY_WIN       = ENG_RAW_ALLOW - 2 * ENG_RAW_PIPE;  // rdy samples at rim_eng that still cover a request
+  localparam int unsigned ENG_BUSY_GUARD    = 2 * ENG_RAW_PIPE + 1;  // last write to first eng_busy that reflects it (busy registered)
+  localparam int unsigned ENG_RSP_DEPTH     = 5;  // read words buffered per raw port (ten reference halves while dechirping)
+  localparam int unsigned ENG_WR_DEPTH      = 3;  // residual words buffered per raw port, operation to write issue about 10 cycles
+  localparam int unsigned ENG_S_DEPTH       = 3;  // s[n] words buffered, bank read to last use about 10 cycles
+  localparam int unsigned ENG_BANK_GUARD    = 4;  // bank write to a read of the same address, covers rim_fft register depth
+  localparam int unsigned ENG_NEWTON_PASSES = 3;  // specification, Newton iterations
 
 endpackage

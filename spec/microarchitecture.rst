@@ -168,7 +168,7 @@ Signal              Dir  W       Meaning
                                  ``slope`` (16, K of the peak trial)
 ``win_vld``         out  1       pulse: window known
 ``win_start``       out  9       first window sample ``t_c - N/2``
-``win_len``         out  2       0: N = 8, 1: 16, 2: 32
+``win_len``         out  2       0: N = 8, 1: 16, 2: 32, 3: 24
 ``c0_vld``          in   1       pulse: ``theta[t_c]`` for the initial c0
 ``c0_theta``        in   16
 ``th_rdy``          out  1       ready for the next pass of N thetas (level)
@@ -214,3 +214,279 @@ Signal              Dir  W             Meaning
 
 ``rim_seq`` copies ``cfg`` into its active set at each sample 0 and drives the
 detectors' thresholds from the active set.
+
+Ring crossings
+==============
+
+``rim_ring`` is the only unit with registers on both clocks. Four single-bit
+toggles and flags cross through ``rim_sync``, and two wide register banks
+cross as held data. A bank is loaded in the source domain in the same edge as
+its request toggle, is not loaded again until the acknowledge returns, and is
+captured in the destination domain only in the cycle after the synchronised
+toggle changes (the qualified scheme). Every capture register of held data is
+clocked through ``rim_cg``, whose enable comes from that synchroniser.
+
+==================  ===================================  =======================================  ============
+Crossing            Source register (domain)             Destination (domain)                     Scheme
+==================  ===================================  =======================================  ============
+commit request      ``u_ring.cfg_req_q`` (ring_clk)      ``u_ring.u_cfg_req_sync.sync_q[0]``      synchroniser
+                                                         (clk)
+committed set       ``u_ring.cfg_hold_q`` (ring_clk,     ``u_ring.cfg_q`` (clk), clock gate       qualified
+                    163 bits)                            ``u_ring.u_cfg_cg``, enable from
+                                                         ``u_ring.u_cfg_req_sync``
+commit acknowledge  ``u_ring.cfg_ack_q`` (clk)           ``u_ring.u_cfg_ack_sync.sync_q[0]``      synchroniser
+                                                         (ring_clk)
+core running        ``u_ring.core_run_q`` (clk)          ``u_ring.u_core_run_sync.sync_q[0]``     synchroniser
+                                                         (ring_clk)
+status request      ``u_ring.sts_req_q`` (clk)           ``u_ring.u_sts_req_sync.sync_q[0]``      synchroniser
+                                                         (ring_clk)
+status copy         ``u_ring.sts_hold_q`` (clk,          ``u_ring.sts_cap_q`` (ring_clk), clock   qualified
+                    256 bits)                            gate ``u_ring.u_sts_cap_cg``, enable
+                                                         from ``u_ring.u_sts_req_sync``
+status acknowledge  ``u_ring.sts_ack_q`` (ring_clk)      ``u_ring.u_sts_ack_sync.sync_q[0]``      synchroniser
+                                                         (clk)
+==================  ===================================  =======================================  ============
+
+The sign-off crossing configuration names the seven source registers as
+``from``. The source clock gates are ``u_ring.u_cfg_hold_cg`` (ring_clk) and
+``u_ring.u_sts_hold_cg`` (clk). ``ring_rst_n`` and ``core_rst_n`` come from
+``u_rst_ring`` and ``u_rst_core`` and reach each domain's registers only as
+resets. In ``test_mode`` they carry ``rst_n`` straight through.
+
+Timing of the handshakes
+------------------------
+
+=====================================  ==============================================================
+Event                                  Cycles
+=====================================  ==============================================================
+ring byte in to ``ring_out_*``         1 ``ring_clk``
+APPLY taken to request toggle          1 ``ring_clk`` (the staging set is loaded into ``cfg_hold_q``)
+request toggle to ``cfg``              3rd ``clk`` edge after the toggle
+request toggle to next send            3 ``ring_clk`` when 3 ``clk`` periods are shorter than one
+                                       ``ring_clk`` period
+status copy to ``sts_cap_q``           3rd ``ring_clk`` edge after the copy
+status period                          ``STATUS_PERIOD`` ``clk`` cycles, counted freely from reset
+=====================================  ==============================================================
+
+Held data is stable from its toggle until the acknowledge returns, at least
+two destination periods before it is captured. The paths from ``cfg_hold_q``
+and ``sts_hold_q`` and into the first synchroniser stages are bounded by
+``set_max_delay -ignore_clock_latency`` of one core period (8.695 ns) with
+``set_false_path -hold`` (Potomac-RIM: Architecture, section 5).
+
+An APPLY taken while a commit is in flight is remembered and sent when the
+acknowledge returns. It carries the staging registers as they stand at that
+moment, so a write between the second APPLY and its send is included. A copy
+of status that falls due while the previous one is unacknowledged waits for
+the acknowledge, and the period counter keeps running, so the next copy is on
+time. An APPLY waits only after a reset of one domain or with a core clock
+period above about 20 ns; a status copy waits only after a reset of one
+domain.
+
+Reset of one domain
+-------------------
+
+A reset of the core domain clears the core's acknowledge and can swallow a
+toggle that arrives during it. The core therefore drives ``core_run_q``, low
+while it is in reset, and the ring sends its held set once more when it sees
+the core running again and the handshake idle. The same resend follows every
+ring reset, with the held set at its reset value. This gives a fixed outcome
+for each case:
+
+===================  ========================================================================
+Reset                Outcome at the ring node
+===================  ========================================================================
+both domains         staging and committed sets at their reset values, status copy zero
+ring domain alone    staging at reset values; ``cfg`` returns to the reset set within one
+                     handshake after the ring leaves reset; a pending APPLY is dropped
+core domain alone    ``cfg`` holds the reset set during the reset and then returns to the last
+                     set the ring sent; a pending APPLY is sent after that resend
+===================  ========================================================================
+
+After a reset of one domain the status copy read on the ring is zero, the last
+copy taken before the reset, or a newer one, until the first copy after the
+reset has crossed. A copy whose toggle is cut by a core reset within three
+``ring_clk`` periods is lost. The resend depends on ``u_core_run_sync`` seeing
+the core reset, which the minimum reset length of three ``ring_clk`` periods
+(specification, Reset) guarantees.
+
+Stream units
+============
+
+The stream side is ``rim_seq`` at the centre and one ``rim_rawport`` at each
+end (``u_west`` for channels 0-1, ``u_east`` for channels 2-3), each with two
+``rim_envdet`` (``u_det0``, ``u_det1``) and two ``rim_sram_raw`` (``u_raw_a``,
+``u_raw_b``). The rules they implement are those of the specification
+(Stream timing, Detection). ``rim`` connects the ports below directly. Every
+signal between ``rim_seq`` and a raw port leaves a register in one unit and
+enters a register in the other, so the 1.4 mm passes take a whole cycle.
+
+Both raw ports and ``rim_seq`` register ``smp_vld`` from the pin and run the
+same framing registers on it (sample count, idle-cycle count, time since the
+last accepted sample 0, raw set, slot). They therefore agree on sample 0,
+acceptance, index, set and slot without exchanging them. The slot of a sample
+is the count of valid samples since reset, mod 8, early chirps included; it
+indexes the fill buffer. ``rim_seq`` delays its own per-sample tags by
+``SEQ_DET_LAT`` and checks that both ports' detection results arrive with
+them (assertion ``a_det_align``).
+
+Fill buffer and skid
+--------------------
+
+Sample *n* can only be written when the detection of sample n + 7 has been
+merged, which is ``DET_LAT`` + 4 = 7 cycles after sample n + 7 leaves the input
+register, longer than the 5-cycle strobe gap to sample n + 8 that reuses the
+entry ``n & 7``. Each stored sample therefore passes through a one-word skid
+register and enters its fill buffer entry once that entry has been written to
+its macro. The skid and the threshold product of the detectors (floor_q, then
+floor_eff, then the product) require stored samples at least ``SMP_GAP_MIN`` = 4
+cycles apart. On-strobe gaps are 5 and 6, so a sample one cycle off its strobe
+is still taken. Closer samples raise ``a_sample_gap`` in the raw port.
+
+Sequencer to raw ports
+----------------------
+
+``rim_seq`` drives the same signals to both raw ports.
+
+==================  ===  ===  ===============================================================
+Signal              Dir  W    Meaning
+==================  ===  ===  ===============================================================
+``thr_on``          out  8    active set, copied from ``cfg`` at each accepted sample 0
+``thr_off``         out  8
+``floor_min``       out  16
+``floor_shift``     out  3
+``fill_mask``       out  8    pulse per slot: the class of that slot's sample is final
+``fill_zero``       out  8    class of the slots in ``fill_mask``, 1: written as zero
+``drain_vld``       out  1    pulse: read sample ``drain_addr`` of set ``drain_set``
+``drain_set``       out  1
+``drain_addr``      out  9
+``blank_vld``       out  1    pulse at T_r: write zeros over ``blank_start`` .. ``blank_end``
+``blank_set``       out  1
+``blank_start``     out  9
+``blank_end``       out  9
+``det_vld``         in   2    detection result of a sample, bit 0 west, bit 1 east
+``det_burst``       in   4    ``in_burst`` per channel, channel c in bit c
+``det_avg``         in   4x17 ``avg`` per channel
+==================  ===  ===  ===============================================================
+
+A sample's fill request normally carries one slot. The request made with the
+detection of sample 511, or at the short close of a chirp, carries every slot
+still waiting, so all fill writes of a candidate are queued before its job or
+blanking job leaves ``rim_seq`` at T_r. The raw port writes requested entries
+in slot order at the second priority of its arbiters, so no blanking or engine
+write reaches an address before its fill write.
+
+rim_rawport
+-----------
+
+==================  ===  ===  ===============================================================
+Signal              Dir  W    Meaning
+==================  ===  ===  ===============================================================
+``clk``, ``rst_n``  in   1
+``scan_en``         in   1    test enable of the clock gates
+``smp_vld``         in   1    pin
+``smp_dat``         in   64   pins ``smp_dat[64p+63:64p]``, ``{ch(2p+1), ch(2p)}``
+``res_dat``         out  64   pins ``res_dat[64p+63:64p]``, zero outside a residual slot
+``thr_on`` ..       in        detector configuration from ``rim_seq``
+``det_vld``         out  1    to ``det_vld[p]`` of ``rim_seq``
+``det_burst``       out  2    channel 2p+i in bit i
+``det_avg``         out  2x17
+``fill_*``,         in        from ``rim_seq``
+``drain_*``,
+``blank_*``
+``eng_*``           in/out    raw port engine interface (above)
+==================  ===  ===  ===============================================================
+
+The raw macros hold whole words, so their bit masks are tied high. Clock
+gates (``rim_cg``) hold the skid, each fill buffer entry and each engine
+request queue entry, and are enabled only in the cycle the register is loaded.
+
+rim_envdet
+----------
+
+==================  ===  ===  ===============================================================
+Signal              Dir  W    Meaning
+==================  ===  ===  ===============================================================
+``clk``, ``rst_n``  in   1
+``scan_en``         in   1    test enable of the window clock gate
+``in_vld``          in   1    sample of an accepted chirp, from the raw port input register
+``in_first``        in   1    sample 0
+``in_ge7``          in   1    index >= 7
+``in_eq7``          in   1    index = 7
+``in_dat``          in   32   ``{Q, I}``
+``thr_on``,         in        configuration in force for the chirp
+``thr_off``,
+``floor_min``,
+``floor_shift``
+``out_vld``         out  1    ``DET_LAT`` = 3 cycles after ``in_vld``
+``out_burst``       out  1    ``in_burst[n]``
+``out_avg``         out  17   ``avg[n]``
+==================  ===  ===  ===============================================================
+
+Stage 1 forms ``|I| + |Q|``, stage 2 the moving sum, stage 3 the decision and
+the floor. ``floor_eff`` and its product with the threshold of the current
+state are registered in turn, so the 17x8 product never meets the compare in
+one cycle.
+
+rim_seq
+-------
+
+==================  ===  ======  ============================================================
+Signal              Dir  W       Meaning
+==================  ===  ======  ============================================================
+``clk``, ``rst_n``  in   1
+``scan_en``         in   1       test enable of the active-set and job-slot clock gates
+``smp_vld``         in   1       pin
+``res_vld``         out  1       pin
+``cfg``             in   cfg_t   committed set from ``rim_ring``
+``status``          out  16x16   counters, index as in ``rim_pkg``
+raw port signals    out/in       sequencer to raw ports (above)
+``job_*``,          out/in       job interface (above)
+``eng_done``,
+``eng_cycles``
+==================  ===  ======  ============================================================
+
+The active set takes the value ``cfg`` has in the cycle after sample 0 of an
+accepted chirp was presented, so a commit must reach ``cfg`` before that cycle
+to apply to the chirp. The job slot takes the slope grid from the active set at
+T_r. The active set is replaced only at the next accepted sample 0, after T_r
+of every candidate of the chirp (assertion ``a_config_held``), so the grid is
+the one in force at the job's own sample 0. Counters are updated one cycle
+after their event.
+
+Fixed latencies
+---------------
+
+Cycles are counted from the cycle a sample is presented on ``smp_vld``,
+``smp_dat`` (A), and from the cycle ``rim_seq`` issues a drain read (x).
+
+=====================================================  ==========  ====================
+Step                                                   Cycle       Constant
+=====================================================  ==========  ====================
+sample in the input registers of the raw ports and
+``rim_seq``                                            A + 1
+detection result at the raw port outputs (``det_*``)   A + 4       ``DET_LAT`` = 3
+detection result in ``rim_seq``                        A + 5       ``SEQ_DET_LAT`` = 4
+fill request of sample n - 7 at ``rim_seq`` outputs    A + 6
+that fill request in the raw port, earliest grant      A + 7
+``job_vld`` rises, ``blank_vld``                       T_r         ``READY_DELAY`` = 8
+drain read issue                                       x
+``drain_vld`` at ``rim_seq`` outputs                   x + 3       ``DRAIN_PAD`` = 3
+drain read granted in the raw port                     x + 4
+macro inputs registered, read at the next edge         x + 5
+read data register (``rim_sram_raw``)                  x + 7       ``RAW_RD_LAT`` = 3
+``res_dat`` and ``res_vld`` at the pins                x + 8       ``DRAIN_LEAD`` = 8
+=====================================================  ==========  ====================
+
+``DRAIN_LEAD`` is as ``rim_pkg`` gives it. The drain read of sample *k* is
+issued in cycle S_N + slot(k) + 7360 - 8, the deadline D of the specification
+(Engine jobs and the deadline). An engine write completed by D is in the macro
+five cycles before the read. ``READY_DELAY`` must be at least 7: the fill
+requests of a candidate leave ``rim_seq`` at A + 6 of the sample that ends it.
+
+On the engine port a request is written into the queue in the cycle it
+arrives, can be granted from the next cycle, and a read returns on
+``eng_rsp_vld`` four cycles after its grant. ``eng_req_rdy`` is registered
+from the occupancy after the cycle's enqueue and grant. ``eng_busy`` is
+registered and is high after a request arrives until its macro access has
+been performed and, for a read, its response is out.
