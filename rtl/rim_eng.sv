@@ -311,6 +311,7 @@ module rim_eng
 
   rim_cg u_cg_ctx (
     .clk_i     (clk),
+    .rst_ni    (rst_n),
     .en_i      (take),
     .test_en_i (scan_en),
     .gclk_o    (ctx_clk)
@@ -626,6 +627,7 @@ module rim_eng
 
       rim_cg u_cg (
         .clk_i     (clk),
+        .rst_ni    (rst_n),
         .en_i      (wen),
         .test_en_i (scan_en),
         .gclk_o    (gclk)
@@ -829,6 +831,7 @@ module rim_eng
 
     rim_cg u_cg (
       .clk_i     (clk),
+      .rst_ni    (rst_n),
       .en_i      (s_push && (s_wp_q == SQ_PW'(e))),
       .test_en_i (scan_en),
       .gclk_o    (gclk)
@@ -944,6 +947,7 @@ module rim_eng
 
         rim_cg u_cg (
           .clk_i     (clk),
+          .rst_ni    (rst_n),
           .en_i      (cmac_res_vld && (cmac_res_ch == 2'(2 * p + h)) && (wq_wp_q[p] == WQ_PW'(e))),
           .test_en_i (scan_en),
           .gclk_o    (gclk)

@@ -221,6 +221,7 @@ module rim_ring
   // Held from the send until the acknowledge returns.
   rim_cg u_cfg_hold_cg (
     .clk_i     (ring_clk),
+    .rst_ni    (ring_rst_n),
     .en_i      (cfg_send),
     .test_en_i (scan_en),
     .gclk_o    (cfg_hold_gclk)
@@ -263,6 +264,7 @@ module rim_ring
 
   rim_cg u_sts_cap_cg (
     .clk_i     (ring_clk),
+    .rst_ni    (ring_rst_n),
     .en_i      (sts_take),
     .test_en_i (scan_en),
     .gclk_o    (sts_cap_gclk)
@@ -311,6 +313,7 @@ module rim_ring
 
   rim_cg u_cfg_cg (
     .clk_i     (clk),
+    .rst_ni    (core_rst_n),
     .en_i      (cfg_take),
     .test_en_i (scan_en),
     .gclk_o    (cfg_gclk)
@@ -361,6 +364,7 @@ module rim_ring
 
   rim_cg u_sts_hold_cg (
     .clk_i     (clk),
+    .rst_ni    (core_rst_n),
     .en_i      (sts_copy),
     .test_en_i (scan_en),
     .gclk_o    (sts_hold_gclk)

@@ -348,26 +348,26 @@ Sequencer to raw ports
 
 ``rim_seq`` drives the same signals to both raw ports.
 
-==================  ===  ===  ===============================================================
-Signal              Dir  W    Meaning
-==================  ===  ===  ===============================================================
-``thr_on``          out  8    active set, copied from ``cfg`` at each accepted sample 0
+==================  ===  =====  =============================================================
+Signal              Dir  W      Meaning
+==================  ===  =====  =============================================================
+``thr_on``          out  8      active set, copied from ``cfg`` at each accepted sample 0
 ``thr_off``         out  8
 ``floor_min``       out  16
 ``floor_shift``     out  3
-``fill_mask``       out  8    pulse per slot: the class of that slot's sample is final
-``fill_zero``       out  8    class of the slots in ``fill_mask``, 1: written as zero
-``drain_vld``       out  1    pulse: read sample ``drain_addr`` of set ``drain_set``
+``fill_mask``       out  8      pulse per slot: the class of that slot's sample is final
+``fill_zero``       out  8      class of the slots in ``fill_mask``, 1: written as zero
+``drain_vld``       out  1      pulse: read sample ``drain_addr`` of set ``drain_set``
 ``drain_set``       out  1
 ``drain_addr``      out  9
-``blank_vld``       out  1    pulse at T_r: write zeros over ``blank_start`` .. ``blank_end``
+``blank_vld``       out  1      pulse at T_r: write zeros over ``blank_start`` .. ``blank_end``
 ``blank_set``       out  1
 ``blank_start``     out  9
 ``blank_end``       out  9
-``det_vld``         in   2    detection result of a sample, bit 0 west, bit 1 east
-``det_burst``       in   4    ``in_burst`` per channel, channel c in bit c
-``det_avg``         in   4x17 ``avg`` per channel
-==================  ===  ===  ===============================================================
+``det_vld``         in   2      detection result of a sample, bit 0 west, bit 1 east
+``det_burst``       in   4      ``in_burst`` per channel, channel c in bit c
+``det_avg``         in   4x17   ``avg`` per channel
+==================  ===  =====  =============================================================
 
 A sample's fill request normally carries one slot. The request made with the
 detection of sample 511, or at the short close of a chirp, carries every slot
@@ -379,23 +379,23 @@ write reaches an address before its fill write.
 rim_rawport
 -----------
 
-==================  ===  ===  ===============================================================
-Signal              Dir  W    Meaning
-==================  ===  ===  ===============================================================
+==================  ===  =====  =============================================================
+Signal              Dir  W      Meaning
+==================  ===  =====  =============================================================
 ``clk``, ``rst_n``  in   1
-``scan_en``         in   1    test enable of the clock gates
-``smp_vld``         in   1    pin
-``smp_dat``         in   64   pins ``smp_dat[64p+63:64p]``, ``{ch(2p+1), ch(2p)}``
-``res_dat``         out  64   pins ``res_dat[64p+63:64p]``, zero outside a residual slot
-``thr_on`` ..       in        detector configuration from ``rim_seq``
-``det_vld``         out  1    to ``det_vld[p]`` of ``rim_seq``
-``det_burst``       out  2    channel 2p+i in bit i
+``scan_en``         in   1      test enable of the clock gates
+``smp_vld``         in   1      pin
+``smp_dat``         in   64     pins ``smp_dat[64p+63:64p]``, ``{ch(2p+1), ch(2p)}``
+``res_dat``         out  64     pins ``res_dat[64p+63:64p]``, zero outside a residual slot
+``thr_on`` ..       in          detector configuration from ``rim_seq``
+``det_vld``         out  1      to ``det_vld[p]`` of ``rim_seq``
+``det_burst``       out  2      channel 2p+i in bit i
 ``det_avg``         out  2x17
-``fill_*``,         in        from ``rim_seq``
+``fill_*``,         in          from ``rim_seq``
 ``drain_*``,
 ``blank_*``
-``eng_*``           in/out    raw port engine interface (above)
-==================  ===  ===  ===============================================================
+``eng_*``                       raw port engine interface (above), both directions
+==================  ===  =====  =============================================================
 
 The raw macros hold whole words, so their bit masks are tied high. Clock
 gates (``rim_cg``) hold the skid, each fill buffer entry and each engine
@@ -404,24 +404,24 @@ request queue entry, and are enabled only in the cycle the register is loaded.
 rim_envdet
 ----------
 
-==================  ===  ===  ===============================================================
-Signal              Dir  W    Meaning
-==================  ===  ===  ===============================================================
+==================  ===  =====  =============================================================
+Signal              Dir  W      Meaning
+==================  ===  =====  =============================================================
 ``clk``, ``rst_n``  in   1
-``scan_en``         in   1    test enable of the window clock gate
-``in_vld``          in   1    sample of an accepted chirp, from the raw port input register
-``in_first``        in   1    sample 0
-``in_ge7``          in   1    index >= 7
-``in_eq7``          in   1    index = 7
-``in_dat``          in   32   ``{Q, I}``
-``thr_on``,         in        configuration in force for the chirp
+``scan_en``         in   1      test enable of the window clock gate
+``in_vld``          in   1      sample of an accepted chirp, from the raw port input register
+``in_first``        in   1      sample 0
+``in_ge7``          in   1      index >= 7
+``in_eq7``          in   1      index = 7
+``in_dat``          in   32     ``{Q, I}``
+``thr_on``,         in          configuration in force for the chirp
 ``thr_off``,
 ``floor_min``,
 ``floor_shift``
-``out_vld``         out  1    ``DET_LAT`` = 3 cycles after ``in_vld``
-``out_burst``       out  1    ``in_burst[n]``
-``out_avg``         out  17   ``avg[n]``
-==================  ===  ===  ===============================================================
+``out_vld``         out  1      ``DET_LAT`` = 3 cycles after ``in_vld``
+``out_burst``       out  1      ``in_burst[n]``
+``out_avg``         out  17     ``avg[n]``
+==================  ===  =====  =============================================================
 
 Stage 1 forms ``|I| + |Q|``, stage 2 the moving sum, stage 3 the decision and
 the floor. ``floor_eff`` and its product with the threshold of the current
@@ -440,8 +440,8 @@ Signal              Dir  W       Meaning
 ``res_vld``         out  1       pin
 ``cfg``             in   cfg_t   committed set from ``rim_ring``
 ``status``          out  16x16   counters, index as in ``rim_pkg``
-raw port signals    out/in       sequencer to raw ports (above)
-``job_*``,          out/in       job interface (above)
+raw port signals                 sequencer to raw ports (above), both directions
+``job_*``,                        job interface (above), both directions
 ``eng_done``,
 ``eng_cycles``
 ==================  ===  ======  ============================================================
