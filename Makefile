@@ -1,0 +1,37 @@
+# Potomac-RIM build: model, vectors, bench, flow stages, sign-off and hand-off views.
+
+PYTHON   ?= python3
+SIGNOFF  ?= signoff
+CONFIG   := signoff/rim.toml
+
+.PHONY: all ci model-test vectors vectors-check bench mutants early signoff handoff clean
+
+all: bench
+
+# MODEL AND VECTORS
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+vectors:
+	$(PYTHON) model/gen_vectors.py tb/vectors
+
+vectors-check: vectors
+	git diff --exit-code --stat -- tb/vectors
+
+# SIGN-OFF GROUPS WHILE WORKING
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB)
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+# LANDING CHECK
+ci: model-test vectors-check bench place floorplan-check early
+
+include flow/flow.mk

@@ -1,0 +1,105 @@
+# DESIGN
+export DESIGN_NAME     = rim
+export DESIGN_NICKNAME = rim
+export PLATFORM        = ihp-sg13g2
+
+RIM_ROOT     ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+RIM_RTL_ROOT ?= $(RIM_ROOT)
+export RIM_ROOT
+
+# rtl/files.f: one path a line, relative to the repository root
+export VERILOG_FILES = $(addprefix $(RIM_RTL_ROOT)/,$(shell sed -e 's/\#.*//' $(RIM_RTL_ROOT)/rtl/files.f))
+export SYNTH_HDL_FRONTEND = slang
+
+# The flow erases SDC_FILE after synthesis, so post_cts.tcl reads RIM_SDC
+export SDC_FILE = $(RIM_ROOT)/flow/rim.sdc
+export RIM_SDC  = $(SDC_FILE)
+
+# Fixed thread count, so that runs repeat
+export NUM_CORES = 8
+
+# SRAM views
+RIM_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RIM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach m,$(RIM_MACROS),$(RIM_SRAM)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(RIM_MACROS),$(RIM_SRAM)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(RIM_MACROS),$(RIM_SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(RIM_MACROS),$(RIM_SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(RIM_MACROS),$(RIM_SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+# Named here so that the slang frontend treats the macros as black boxes
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# Setup binds at slow and hold at fast; both are repaired. Synthesis maps at slow.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The RTL instantiates sg13g2_slgcp_1 in rim_cg, which the platform lists as
+# dont-use. override stops the platform's later += from adding it back.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+# Every module kept, so that placement and timing read by unit
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD  = 1
+# ABC's delay script gives slower logic on this kit than its area script
+export ABC_AREA                = 1
+# Core period; the SDC computes its periods by mode, so the flow can't read it there
+export ABC_CLOCK_PERIOD_IN_PS  = 8695
+
+# FLOORPLAN
+# Outline (architecture, section 6): core area = (cells + macros) / RIM_UTILISATION,
+# width = RIM_ASPECT x height. 620000 um2 is the planned cell area; at RTL freeze
+# it takes the synthesised area after scan replacement.
+export RIM_CELL_AREA_UM2 = 620000
+export RIM_UTILISATION   = 0.47
+export RIM_ASPECT        = 4
+# Two rows between core and die, for the pins' escape
+export RIM_CORE_MARGIN   = 7.56
+# Keep-out on each macro edge that faces logic; the pin edges need room to fan out
+export RIM_HALO          = 20
+# Narrowest gap beside a bank for the bus pins (architecture, section 6: about 240 um)
+export RIM_GAP_MIN       = 200
+export PRE_FLOORPLAN_TCL   = $(RIM_ROOT)/flow/outline.tcl
+export MAKE_TRACKS         = $(RIM_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL       = $(RIM_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(RIM_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RIM_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL         = $(RIM_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(RIM_ROOT)/flow/pdn.tcl
+# ABC's buffers go; placement repair buffers what needs it
+export REMOVE_ABC_BUFFERS  = 1
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RIM_ROOT)/flow/scan_stitch.tcl
+# 7 chains on clk and 1 on ring_clk (architecture, section 5)
+export RIM_SCAN_CHAINS_CLK   = 7
+# No chain ends on a synchroniser's first stage
+export RIM_SCAN_SYNC_MODULES = rim_sync* rim_rst_sync*
+export RIM_SCAN_SYNC_FIRST   = sync_q[0] meta_q
+
+# CTS
+# Liberty's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE  = 8
+# Root buffering along the 3.7 mm strip; 50 to 200 um serve on this kit
+export CTS_BUF_DISTANCE  = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(RIM_ROOT)/flow/post_cts.tcl
+# Margin for the extracted parasitics at sign-off
+export HOLD_SLACK_MARGIN = 0.05
+# Further hold margin on SRAM inputs, whose hold is up to 1.0 ns at slow
+# (architecture, section 4). With 0.10 the extracted layout missed hold there by
+# up to 0.26 ns after meeting it at global route.
+export RIM_SRAM_HOLD_MARGIN = 0.40
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING
+# Fill cells only: the kit's decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL   = 1

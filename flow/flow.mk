@@ -1,0 +1,68 @@
+# ORFS FLOW
+# make synth floorplan place cts route final, each from the stage before it.
+# ORFS keeps one database per stage in $(FLOW_RESULTS); a stage reruns when
+# its inputs, its hooks or its own section of flow/config.mk change.
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+RIM_RTL_ROOT ?= $(FLOW_ROOT)
+FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rim/base
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FLOW_CONFIG   = $(FLOW_ROOT)/flow/config.mk
+FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  RIM_ROOT=$(FLOW_ROOT) RIM_RTL_ROOT=$(RIM_RTL_ROOT)
+
+RIM_RTL = $(addprefix $(RIM_RTL_ROOT)/,$(shell sed -e 's/\#.*//' $(RIM_RTL_ROOT)/rtl/files.f 2>/dev/null))
+
+# CONFIG SECTIONS
+# One stamp for each capitalised section of config.mk, rewritten only when
+# that section's text changes.
+$(FLOW_STAMPS)/%.mk: FORCE
+	@mkdir -p $(@D)
+	@sed -n '/^# $*$$/,/^# [A-Z][A-Z]*$$/p' $(FLOW_CONFIG) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+$(FLOW_RESULTS)/1_synth.odb: $(RIM_RTL_ROOT)/rtl/files.f $(RIM_RTL) $(FLOW_ROOT)/flow/rim.sdc \
+    $(FLOW_STAMPS)/DESIGN.mk $(FLOW_STAMPS)/SYNTHESIS.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/FLOORPLAN.mk \
+    $(addprefix $(FLOW_ROOT)/flow/,outline.tcl make_tracks.tcl fastroute.tcl scan_swap.tcl plan.tcl floorplan.tcl tapcell.tcl pdn.tcl)
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/PLACEMENT.mk \
+    $(FLOW_ROOT)/flow/scan_lib.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/CTS.mk \
+    $(FLOW_ROOT)/flow/post_cts.tcl
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/ROUTING.mk \
+    $(FLOW_ROOT)/flow/fastroute.tcl
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/FINISHING.mk
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+.PHONY: synth floorplan place cts route final floorplan-check
+synth:     $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place:     $(FLOW_RESULTS)/3_place.odb
+cts:       $(FLOW_RESULTS)/4_cts.odb
+route:     $(FLOW_RESULTS)/5_route.odb
+final:     $(FLOW_RESULTS)/6_final.gds
+
+# CHECKS
+# Floorplan and scan targets on the placed database; RIM_CHECK_ODB names another
+floorplan-check: $(FLOW_PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -1,0 +1,33 @@
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the tree's mean register arrival, so the SDC is read
+# again once the tree exists. The flow has erased SDC_FILE by now: RIM_SDC.
+set ::clock_tree_built 1
+source $::env(RIM_SDC)
+
+# SRAM HOLD MARGIN
+# Repair only: extra hold uncertainty on the SRAM clock pins, whose hold times
+# are long at slow (architecture, section 4). The sign-off SDC keeps 50 ps.
+set rim_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      lappend rim_sram_clocks [get_pins [$inst getName]/$pin]
+    }
+  }
+}
+set_clock_uncertainty -setup 0.26 $rim_sram_clocks
+set_clock_uncertainty -hold [expr {0.05 + $::env(RIM_SRAM_HOLD_MARGIN)}] $rim_sram_clocks
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+# A hold buffer that drives a long SRAM input net can break the macros' 0.6 ns
+# slew limit: repair the nets, then timing once more.
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
