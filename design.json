@@ -61,7 +61,8 @@
       "+test=lengths",
       "+test=multi",
       "+test=framing",
-      "+test=reset"
+      "+test=reset",
+      "+test=peak"
     ],
     "timescale": "1ns/1ps"
   },

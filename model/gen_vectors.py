@@ -1,4 +1,30 @@
 #!/usr/bin/env python3
+"""Writes the top-level bench vectors of every test from the reference model.
+
+Usage: python3 model/gen_vectors.py [TEST ...] [OUT_DIR]   (default: every test, tb/vectors)
+
+Vector format: plain $readmemh text, one word a line, lower-case hex, a first comment line.
+For a test T:
+  T_cfg.hex   32-bit words: [0] n_smp, [1] n_exp, [2] n_ring, [3] end_cycle (every expected output
+              and ring reply lies before it), [4] reset_cycle (rising edge at which rst_n goes low
+              for a mid-run reset; ffffffff: none), [5] reset_len (core cycles low, >= 14),
+              [6] flags (bit 0: workload run, prints figures), [7] 0.
+  T_smp.hex   160 bits {cycle[31:0], dat[127:0]}: smp_vld high with smp_dat = dat in that core
+              cycle; ascending cycles.
+  T_exp.hex   224 bits {chirp[15:0], sample[15:0], arrival[31:0], cycle[31:0], dat[127:0]}:
+              res_vld high with res_dat = dat in exactly that cycle; low and zero in all others.
+  T_ring.hex  72 bits {ring_cycle[31:0], node[7:0], op[7:0], addr[7:0], data[15:0]}: a frame
+              {node, {rw, addr[6:0]}, data[7:0], data[15:8]} from that ring_clk cycle on. For node
+              0x52 (RING_NODE_ID): op 01 writes data; op 00 reads and compares with data; op 02
+              reads, prints and fails if the value is below data, a lower bound (engine cycles:
+              ENG_MIN_4 at four lanes once a job has surely finished and been copied, else 0;
+              counters: the events surely copied); op 03 as op 02 and prints
+              'FIGURE engine_cycles N'. For any other node: op 00 or 01 gives rw; the frame carries
+              data as given and must come back unchanged in all four bytes.
+Time base: core cycle 0 is the third rising edge of clk after the initial release of rst_n; ring
+cycle 0 the first rising edge of ring_clk at or after it. After a mid-run reset, cycles keep
+counting; the first sample accepted is the first at or after reset_cycle + reset_len + 3.
+"""
 import argparse
 import os
 import sys
@@ -58,6 +84,8 @@ class TestSpec:
     seed: int = 1
     tones: tuple = ((0.071, 600.0), (0.193, 250.0), (-0.237, 120.0))
     noise: float = 40.0
+    check: object = None                          # check(test, result) of the test's purpose
+    plan: list = None
 
 
 # SIGNAL
@@ -213,11 +241,15 @@ class Ring:
         self.ops = []
         self.next = 0
 
-    def frame(self, core_cycle, op, addr, data=0):
+    def frame(self, core_cycle, op, addr, data=0, node=None):
         cycle = max(ring_at(core_cycle), self.next)
-        self.ops.append((cycle, op, addr, data))
+        self.ops.append((cycle, op, addr, data) if node is None else (cycle, op, addr, data & 0xFFFF, node))
         self.next = cycle + 6
         return cycle
+
+    def other_node(self, core_cycle, node, op, addr, data):
+        """A frame to another node: passes unchanged, changes no register (Register ring)."""
+        return self.frame(core_cycle, op, addr, data, node)
 
     def write(self, core_cycle, addr, data):
         return self.frame(core_cycle, 1, addr, data & 0xFFFF)
@@ -290,63 +322,100 @@ def spacing(pkg):
     return test
 
 
+# Slope grids of the config test. GRID_B is the bitwise complement of GRID_A once SLOPE3 has
+# changed to 0x00F0, so every bit of every K[t] is 1 under one grid and 0 under the other, and
+# the test runs one job under each grid whose peak trial is t, for every t (K[t] reaches the
+# outputs through the peak trial's K_c).
+GRID_A = (0x0B6D, 0x1359, 0x1CA6, 0x0100, 0xD9B6, 0xE3C5, 0xEE4B, 0x2B93)
+SLOPE3_NEW = 0x00F0
+GRID_B = tuple(~v & 0xFFFF for v in GRID_A[:3] + (SLOPE3_NEW,) + GRID_A[4:])
+
+
 def config(pkg):
-    base = 1000
+    base = 900
+    s16 = lambda v: v - 0x10000 if v & 0x8000 else v
+    grid_a2 = GRID_A[:3] + (SLOPE3_NEW,) + GRID_A[4:]
+    # (grid, peak trial, b0, length): A until chirp 4, A with SLOPE3 = 0x00F0 from chirp 5, B from chirp 8
+    plan = [(GRID_A, 0, 200, 90), (GRID_A, 1, 300, 100), (GRID_A, 2, 380, 110), (GRID_A, 4, 150, 90),
+            (GRID_A, 5, 250, 100), (grid_a2, 3, 200, 90), (grid_a2, 6, 100, 100), (grid_a2, 7, 420, 80),
+            (GRID_B, 4, 180, 90), (GRID_B, 0, 300, 100), (GRID_B, 3, 120, 110), (GRID_B, 6, 350, 90),
+            (GRID_B, 1, 220, 100), (GRID_B, 7, 160, 80), (GRID_B, 2, 280, 100), (GRID_B, 5, 90, 110)]
     chirps = []
-    plan = [
-        BurstSpec(b0=200, length=90, slope=240, amp=14000),
-        BurstSpec(b0=300, length=100, slope=4500, amp=14000),
-        BurstSpec(b0=380, length=110, slope=-6500, amp=14000),
-        BurstSpec(b0=150, length=90, slope=240, amp=14000),
-        BurstSpec(b0=420, length=80, slope=9000, amp=14000),
-        BurstSpec(b0=100, length=100, slope=-3000, amp=14000),
-        BurstSpec(b0=250, length=90, slope=240, amp=14000),
-    ]
-    for n, b in enumerate(plan):
+    for n, (grid, trial, b0, length) in enumerate(plan):
+        b = BurstSpec(b0=b0, length=length, slope=s16(grid[trial]), amp=14000,
+                      gains=tuple(np.roll(np.array(GAIN_REF), n)), phase=0.3 + 0.5 * n)
         chirps.append(ChirpSpec(S=base + 3680 * n, rotation=(n * 3) % 4, bursts=[b]))
     starts = [c.S for c in chirps]
     ring = Ring()
-    # before chirp 0: thresholds and SLOPE3 = 0x0100
+    # before chirp 0: thresholds and the whole grid A, committed 300 cycles before chirp 0
     ring.write(100, 0x02, 0x2638)
-    ring.write(130, 0x0B, 0x0100)
-    ring.read(160, 0x0B)
-    ring.read(190, 0x02)
-    ring.apply(600)
-    # mid-chirp 0: whole slope grid, committed mid-chirp, in force from chirp 1
-    grid1 = (3000, 4500, 6500, 9000, -3000, -4500, -6500, -9000)
-    t = starts[0] + 1200
-    for j, v in enumerate(grid1):
-        ring.write(t + 30 * j, 0x08 + j, v)
-    ring.read(t + 300, 0x0C)
-    ring.apply(starts[0] + 1900)
-    # just before chirp 2: staging only, then commit 240 cycles into chirp 2 (in force from chirp 3)
-    t = starts[2] - 300
-    ring.write(t, 0x0B, 0x00F0)
+    for j, v in enumerate(GRID_A):
+        ring.write(130 + 30 * j, 0x08 + j, v)
+    ring.read(400, 0x0B)
+    ring.read(430, 0x02)
+    # frames to other nodes pass unchanged and change no register (Register ring)
+    ring.other_node(460, 0x53, 1, 0x02, 0x7F7F)
+    ring.other_node(490, 0x50, 0, 0x00, 0x0000)
+    ring.other_node(520, 0xD2, 1, 0x0C, 0x1234)
+    ring.read(550, 0x02)
+    ring.read(580, 0x0C)
+    ring.apply(starts[0] - 300)
+    ring.read(starts[0] + 1200, 0x0C)
+    ring.other_node(starts[0] + 1230, 0x5A, 0, 0x0B, ~GRID_A[3])
+    # staging 700 cycles before chirp 4 (SLOPE3 0x0100 -> 0x00F0, detector settings); an APPLY to
+    # another node before chirp 4 commits nothing; the commit 240 cycles into chirp 4 is in force
+    # from chirp 5
+    t = starts[4] - 700
+    ring.write(t, 0x0B, SLOPE3_NEW)
     ring.write(t + 30, 0x03, 0x0400)
     ring.write(t + 60, 0x04, 0x0005)
     ring.write(t + 90, 0x02, 0x2840)
     ring.read(t + 120, 0x0B)
     ring.read(t + 150, 0x04)
-    ring.apply(starts[2] + 240)
-    ring.read(starts[2] + 400, 0x03)
-    # late burst of chirp 4 runs its job into chirp 5; grid rewritten and committed during that job
-    t = starts[5] + 300
-    grid2 = (4096, 5793, 8192, 240, -4096, -5793, -8192, -11585)
-    for j, v in enumerate(grid2):
+    ring.other_node(starts[4] - 420, 0x42, 1, 0x01, 0x0001)
+    ring.other_node(starts[4] - 380, 0x72, 1, 0x03, 0x0100)
+    ring.apply(starts[4] + 240)
+    ring.read(starts[4] + 400, 0x03)
+    # the late burst of chirp 7 runs its job into chirp 8; grid B and the detector settings are
+    # written and committed during that job, 260 cycles before chirp 8, so that job keeps grid A
+    t = starts[7] + 3000
+    for j, v in enumerate(GRID_B):
         ring.write(t + 30 * j, 0x08 + j, v)
-    ring.write(t + 300, 0x04, 0x0003)
-    ring.apply(starts[5] + 700)
-    # commit 220 cycles before chirp 6
-    ring.write(starts[6] - 600, 0x03, 0x0040)
-    ring.apply(starts[6] - 260)
-    ring.read(starts[6] - 100, 0x03)
-    ring.read(starts[6] - 60, 0x08)
-    ring.read(starts[6] - 20, 0x00)
-    ring.read(starts[6] + 20, 0x07)     # unknown address
-    ring.write(starts[6] + 60, 0x14, 0x1234)  # read-only, ignored
+    ring.write(t + 240, 0x03, 0x0040)
+    ring.write(t + 270, 0x04, 0x0003)
+    ring.apply(starts[8] - 260)
+    ring.read(starts[8] + 200, 0x0C)
+    ring.read(starts[8] + 230, 0x03)
+    ring.read(starts[9] - 100, 0x08)
+    ring.read(starts[9] - 60, 0x00)
+    ring.read(starts[9] + 20, 0x07)     # unknown address
+    ring.write(starts[9] + 60, 0x14, 0x1234)  # read-only, ignored
     ring.status_reads(quiet_after(starts[-1], pkg), pkg)
-    test = TestSpec("config", chirps, ring=ring.ops, seed=404)
-    return test
+    return TestSpec("config", chirps, ring=ring.ops, seed=404, check=check_slope_bits,
+                    plan=[(grid, trial) for grid, trial, _, _ in plan])
+
+
+def check_slope_bits(test, result):
+    """Every job removes its burst with the planned peak trial, and every bit of every K[t] is 1 in
+    one job whose peak trial is t and 0 in another."""
+    seen = {t: set() for t in range(8)}
+    for entry, (grid, trial) in zip(result.info, test.plan):
+        job = entry["job"]
+        if entry["outcome"] != "removed" or job["trial"] != trial:
+            raise rm.ModelError("config chirp %d: %s, trial %s, planned trial %d"
+                                % (entry["chirp"].number, entry["outcome"], job and job["trial"], trial))
+        if [v & 0xFFFF for v in entry["cfg"]["slope"]] != list(grid):
+            raise rm.ModelError("config chirp %d: slope grid not the planned one" % entry["chirp"].number)
+        seen[trial].add(grid[trial])
+    for t, values in seen.items():
+        ones = 0
+        zeros = 0
+        for v in values:
+            ones |= v
+            zeros |= ~v & 0xFFFF
+        if ones != 0xFFFF or zeros != 0xFFFF:
+            raise rm.ModelError("config: K[%d] bits %04x never 1 or %04x never 0 in a trial-%d job"
+                                % (t, ~ones & 0xFFFF, ~zeros & 0xFFFF, t))
 
 
 def detector(pkg):
@@ -462,7 +531,48 @@ def reset(pkg):
     return TestSpec("reset", chirps, ring=ring.ops, reset=(reset_cycle, reset_len), seed=909)
 
 
-TESTS = [workload, rotations, spacing, config, detector, lengths, multi, framing, reset]
+# (slope, ChirpSpec seed, phase, t0 offset from the burst centre, the two tied keys t*128 + m):
+# one exact tie of the peak magnitude per butterfly and product component; the rounding of
+# d * W then decides the peak (specification, FFT and Peak; trials {0, 1, 4, 5} run on butterfly 0
+# and {2, 3, 6, 7} on butterfly 1 at four lanes, FFT bank mapping). The offsets were found by a
+# bisection of t0 between two peak bins and are exact to the rendered samples.
+PEAK_TIES = (
+    (8192, 20, 1.7, -0.3123797227162868, (256, 383)),      # butterfly 1, real part
+    (-11585, 5, 1.7, 0.03718609339557588, (897, 898)),     # butterfly 1, imaginary part
+    (4096, 0, 1.7, 1.1422604005783796, (126, 127)),        # butterfly 0, real part
+    (-5793, 2, 0.3, -0.8179633559193462, (640, 767)),      # butterfly 0, imaginary part
+)
+
+
+def peak(pkg):
+    chirps = []
+    for n, (slope, seed, phase, dt, _) in enumerate(PEAK_TIES):
+        b = BurstSpec(b0=200, length=90, slope=slope, t0=200 + 89 / 2 + dt, amp=14000.0, phase=phase,
+                      gains=tuple(np.roll(np.array(GAIN_REF), n)))
+        chirps.append(ChirpSpec(S=10 + 3680 * n, rotation=n % 4, bursts=[b], seed=seed))
+    ring = Ring()
+    ring.status_reads(quiet_after(chirps[-1].S, pkg), pkg)
+    return TestSpec("peak", chirps, ring=ring.ops, seed=1212, check=check_peak_ties)
+
+
+def check_peak_ties(test, result):
+    """Each job's largest magnitude is shared by exactly the two planned keys, and the smaller wins."""
+    for entry, (_, _, _, _, keys) in zip(result.info, PEAK_TIES):
+        b = entry["bursts"][0]
+        length = b.iend - b.istart + 1
+        centre = rm.segment_centre(length)
+        u_in = rm.dechirp_input(entry["stored"][b.ref], b.istart, length, rm.DECHIRP_12)
+        spectra = [rm.fft_dif(trial) for trial in rm.dechirp(u_in, entry["cfg"]["slope"], centre, rm.DECHIRP_12)]
+        mags = {t * 128 + m: abs(re_) + abs(im_) for t in range(8) for m, (re_, im_) in enumerate(spectra[t])}
+        top = max(mags.values())
+        tied = tuple(sorted(k for k, v in mags.items() if v == top))
+        job = entry["job"]
+        if entry["outcome"] != "removed" or tied != keys or job["trial"] * 128 + job["bin"] != keys[0]:
+            raise rm.ModelError("peak chirp %d: %s, keys %s at the largest magnitude, planned %s"
+                                % (entry["chirp"].number, entry["outcome"], tied, keys))
+
+
+TESTS = [workload, rotations, spacing, config, detector, lengths, multi, framing, reset, peak]
 
 
 # OUTPUT
@@ -473,6 +583,8 @@ def build(make, pkg):
     neg = negations(test, result)
     samples = render(test, neg)
     result = rm.simulate(samples, test.ring, test.reset, pkg)
+    if test.check is not None:
+        test.check(test, result)
     for i in neg:
         entry = entry_for(result, test.chirps[i])
         cand = entry["bursts"][0]
@@ -482,16 +594,16 @@ def build(make, pkg):
     return test, samples, result
 
 
-def files(test, samples, result):
+def files(test, samples, result, pkg):
     reset_cycle, reset_len = test.reset if test.reset else (0xFFFFFFFF, RESET_LEN)
     reads = {(r, addr): value for r, op, addr, value in result.ring}
     ring = []
-    for r, op, addr, data in sorted(test.ring):
-        if op == 0:
-            data = reads[(r, addr)]
-        elif op != 1:
-            data = 0
-        ring.append("%08x%02x%02x%04x" % (r, op, addr, data & 0xFFFF))
+    for frame in sorted(test.ring):
+        r, op, addr, data = frame[:4]
+        node = frame[4] if len(frame) > 4 else pkg["RING_NODE_ID"]
+        if node == pkg["RING_NODE_ID"] and op != 1:
+            data = reads[(r, addr)]     # op 0: the value; op 2, 3: its lower bound
+        ring.append("%08x%02x%02x%02x%04x" % (r, node, op, addr, data & 0xFFFF))
     cfg = [len(samples), len(result.outputs), len(ring), result.end_cycle, reset_cycle, reset_len, test.flags, 0]
     return {
         "cfg": ["%08x" % v for v in cfg],
@@ -533,12 +645,12 @@ def generate(out_dir, lanes=4, only=None, verbose=True):
         if only and make.__name__ not in only:
             continue
         test, samples, result = build(make, pkg)
-        data = files(test, samples, result)
+        data = files(test, samples, result, pkg)
         for kind, lines in data.items():
             with open(os.path.join(out_dir, "%s_%s.hex" % (test.name, kind)), "w") as handle:
                 handle.write(HEADER)
                 handle.write("\n".join(lines) + "\n")
-        table.append((test.name, result.end_cycle, len(samples), len(result.outputs), len(result.ring)))
+        table.append((test.name, result.end_cycle, len(samples), len(result.outputs), len(test.ring)))
         if verbose:
             print("%-10s %7d cycles  %5d samples  %5d outputs  %3d ring frames" % table[-1])
             for line in summary(test, samples, result):

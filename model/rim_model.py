@@ -773,6 +773,11 @@ class Status:
     def value(self, name):
         return min(0xFFFF, len(self.events[name]))
 
+    def settled(self, name, t_read):
+        """Events a ring read at core time t_read surely counts (a lower bound of the value)."""
+        lo = t_read - STATUS_WINDOW
+        return min(0xFFFF, sum(1 for _, e_hi in self.events[name] if e_hi < lo))
+
     def at(self, name, t_read):
         """Value a ring read at core time t_read returns, or None if it depends on the copy phase."""
         lo = t_read - STATUS_WINDOW
@@ -794,7 +799,9 @@ def ring_to_core(ring_cycle):
 
 def ring_schedule(ops, pkg, reset=None):
     """Ring-domain view: staging writes, commits and read values of staging registers.
-    ops: list of (ring_cycle, op, addr, data). Returns commits per epoch and read results."""
+    ops: list of (ring_cycle, op, addr, data) or (ring_cycle, op, addr, data, node); a frame whose
+    node is not RING_NODE_ID passes unchanged and acts on no register (Register ring).
+    Returns commits per epoch and read results."""
     addr_names = {pkg["A_THR"]: "THR", pkg["A_FLOOR_MIN"]: "FLOOR_MIN", pkg["A_FLOOR_SHIFT"]: "FLOOR_SHIFT"}
     for j in range(8):
         addr_names[pkg["A_SLOPE0"] + j] = "SLOPE%d" % j
@@ -812,7 +819,9 @@ def ring_schedule(ops, pkg, reset=None):
     reads = []
     epoch = 0
     last = None
-    for ring_cycle, op, addr, data in sorted(ops):
+    for frame in sorted(ops):
+        ring_cycle, op, addr, data = frame[:4]
+        node = frame[4] if len(frame) > 4 else pkg["RING_NODE_ID"]
         if last is not None and ring_cycle < last + 5:
             raise ModelError("ring frames at %d and %d overlap" % (last, ring_cycle))
         last = ring_cycle
@@ -825,6 +834,10 @@ def ring_schedule(ops, pkg, reset=None):
             if t_core >= r_hi and epoch == 0:
                 epoch = 1
                 staging = reset_staging()
+        if node != pkg["RING_NODE_ID"]:
+            if op not in (0, 1):
+                raise ModelError("frame to node 0x%02x at ring cycle %d: op %d" % (node, ring_cycle, op))
+            continue
         if op == 1:
             if addr == pkg["A_APPLY"]:
                 if data == 1:
@@ -960,7 +973,8 @@ def simulate(samples, ring_ops=(), reset=None, pkg=None, estimate=True):
     reset: (reset_cycle, reset_len) or None. Returns a Result."""
     if pkg is None:
         pkg = parse_pkg()
-    commits, reads = ring_schedule(list(ring_ops), pkg, reset)
+    ring_ops = list(ring_ops)
+    commits, reads = ring_schedule(ring_ops, pkg, reset)
     cycles = [c for c, _ in samples]
     if cycles != sorted(cycles) or len(set(cycles)) != len(cycles):
         raise ModelError("sample cycles must be strictly ascending")
@@ -990,24 +1004,36 @@ def simulate(samples, ring_ops=(), reset=None, pkg=None, estimate=True):
         statuses.append(status)
         all_info.extend(info)
     ring = []
+    eng_min = ENG_MIN_4 * 4 // pkg["LANES"]
     for ring_cycle, op, addr, value, epoch in reads:
         t_read = ring_to_core(ring_cycle + 2)
+        bound = value
         if isinstance(value, tuple):
             index = value[1]
             name = STATUS_NAMES[index]
             if reset is not None and epoch == 0 and t_read + STATUS_AFTER >= reset[0]:
                 raise AmbiguousTiming("status read at ring cycle %d meets the reset" % ring_cycle)
+            settled = statuses[epoch].settled("REMOVED" if name in ("ENG_LAST", "ENG_MAX") else name, t_read)
+            if name in ("ENG_LAST", "ENG_MAX"):
+                bound = eng_min if settled else 0
+            else:
+                bound = settled
             if reset is not None and epoch == 1 and t_read - STATUS_WINDOW <= reset[0] + reset[1]:
                 value = None
             elif name in ("ENG_LAST", "ENG_MAX"):
                 value = None
             else:
                 value = statuses[epoch].at(name, t_read)
-        if value is None and op == 0:
-            raise AmbiguousTiming("ring read of 0x%02x at ring cycle %d has no single expected value"
-                                  % (addr, ring_cycle))
+        if op == 0:
+            if value is None:
+                raise AmbiguousTiming("ring read of 0x%02x at ring cycle %d has no single expected value"
+                                      % (addr, ring_cycle))
+        else:
+            # op 2 and 3 carry a lower bound: engine cycles of a finished job, else settled counts
+            value = bound
         ring.append((ring_cycle, op, addr, value))
-    last = max([o[3] for o in all_outputs] + [ring_to_core(r[0] + 8) for r in ring] + [0])
+    frames = [ring_to_core(frame[0] + 8) for frame in ring_ops]
+    last = max([o[3] for o in all_outputs] + [ring_to_core(r[0] + 8) for r in ring] + frames + [0])
     end_cycle = int(math.ceil(last)) + 200
     all_outputs.sort(key=lambda o: o[3])
     for a, b in zip(all_outputs, all_outputs[1:]):

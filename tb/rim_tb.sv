@@ -3,6 +3,21 @@
 // Plusargs: +test=NAME (vectors tb/vectors/NAME_*.hex), +vecdir=DIR (default tb/vectors),
 // +period_ns=REAL (clk period, default 8.695).
 //
+// Vector format ($readmemh, one word a line, written by model/gen_vectors.py):
+//   NAME_cfg.hex   8 x 32 bits: n_smp, n_exp, n_ring, end_cycle, reset_cycle (ffffffff: none),
+//                  reset_len (>= 14), flags (bit 0: workload, prints latency figures), 0.
+//   NAME_smp.hex   160 bits {cycle[31:0], dat[127:0]}: smp_vld high with smp_dat = dat in that cycle.
+//   NAME_exp.hex   224 bits {chirp[15:0], sample[15:0], arrival[31:0], cycle[31:0], dat[127:0]}:
+//                  res_vld high with res_dat = dat in exactly that cycle; low and zero elsewhere.
+//   NAME_ring.hex  72 bits {ring_cycle[31:0], node[7:0], op[7:0], addr[7:0], data[15:0]}: a frame
+//                  of four bytes {node, {rw, addr[6:0]}, data[7:0], data[15:8]} from that ring cycle.
+//                  Node 0x52 (this block): op 01 writes data; op 00 reads and compares with data;
+//                  op 02 reads, prints and fails if the value is below data (a lower bound); op 03
+//                  as op 02 and prints 'FIGURE engine_cycles N'. Other nodes: op 00 (rw = 0) or
+//                  op 01 (rw = 1); data is sent as given and all four bytes must come back unchanged.
+//   Core cycle 0 is the third rising edge of clk after the initial release of rst_n; ring cycle 0
+//   is the first rising edge of ring_clk at or after it.
+//
 // Cycle convention: a port value "in core cycle c" is the value at the port just before
 // rising edge c of clk, the edge at which the receiving register takes it. The bench drives
 // inputs and samples outputs at the falling edge before that rising edge, so no port is
@@ -32,8 +47,8 @@ module rim_tb;
   localparam logic [7:0] NODE_ID  = 8'h52;
   localparam logic [7:0] OP_READ  = 8'h00;  // read and compare
   localparam logic [7:0] OP_WRITE = 8'h01;
-  localparam logic [7:0] OP_PRINT = 8'h02;  // read and print
-  localparam logic [7:0] OP_ENG   = 8'h03;  // read and print FIGURE engine_cycles
+  localparam logic [7:0] OP_PRINT = 8'h02;  // read, print, check against a lower bound
+  localparam logic [7:0] OP_ENG   = 8'h03;  // as OP_PRINT, and print FIGURE engine_cycles
 
   // PORTS
   logic         clk;
@@ -74,7 +89,7 @@ module rim_tb;
   logic [31:0]  cfg_mem  [8];
   logic [159:0] smp_mem  [MAX_SMP];
   logic [223:0] exp_mem  [MAX_EXP];
-  logic [63:0]  ring_mem [MAX_RING];
+  logic [71:0]  ring_mem [MAX_RING];
 
   string  test_name = "";
   string  vec_dir   = "tb/vectors";
@@ -109,7 +124,11 @@ module rim_tb;
   endfunction
 
   function automatic longint ring_cycle(longint i);
-    return longint'(ring_mem[i][63:32]);
+    return longint'(ring_mem[i][71:40]);
+  endfunction
+
+  function automatic bit ring_own(longint i);
+    return ring_mem[i][39:32] == NODE_ID;
   endfunction
 
   // TIME BASE
@@ -161,7 +180,8 @@ module rim_tb;
   longint lat_max     = 0;
   longint n_ring_mis  = 0;
   longint n_ring_rd   = 0;   // read replies compared (op 00)
-  longint n_ring_pr   = 0;   // read replies printed (op 02, 03)
+  longint n_ring_pr   = 0;   // read replies checked against a lower bound and printed (op 02, 03)
+  longint n_ring_fw   = 0;   // frames to other nodes forwarded unchanged
   longint n_ring_done = 0;   // frames whose four bytes have come back
   longint n_assert    = 0;
   longint n_vec_err   = 0;
@@ -255,6 +275,7 @@ module rim_tb;
     for (longint i = 0; i < n_ring; i++) begin
       if (i > 0 && ring_cycle(i) < ring_cycle(i - 1) + 4) vec_error($sformatf("ring word %0d: ring cycle %0d overlaps the frame at %0d", i, ring_cycle(i), ring_cycle(i - 1)));
       if (ring_mem[i][31:24] > OP_ENG) vec_error($sformatf("ring word %0d: unknown op %02h", i, ring_mem[i][31:24]));
+      if (!ring_own(i) && ring_mem[i][31:24] > OP_WRITE) vec_error($sformatf("ring word %0d: op %02h to node %02h", i, ring_mem[i][31:24], ring_mem[i][39:32]));
       if (ring_mem[i][23] != 1'b0) vec_error($sformatf("ring word %0d: address %02h above 7 bits", i, ring_mem[i][23:16]));
     end
   endtask
@@ -355,6 +376,7 @@ module rim_tb;
     longint      p_f;
     int          p_b;
     bit          p_rd;
+    bit          p_own;
     logic [15:0] reply;
     bit          reply_ok;
     logic [7:0]  op;
@@ -367,6 +389,7 @@ module rim_tb;
     p_f      = -1;
     p_b      = 0;
     p_rd     = 1'b0;
+    p_own    = 1'b0;
     reply    = 16'd0;
     reply_ok = 1'b0;
     forever begin
@@ -388,12 +411,15 @@ module rim_tb;
             if (p_b == 2) reply[7:0] = ring_out_dat;
             else reply[15:8] = ring_out_dat;
           end else if (ring_out_dat !== p_dat) begin
-            ring_mismatch($sformatf("ring cycle %0d frame %0d byte %0d: ring_out_dat %02h, expected %02h (forwarded)", r, p_f, p_b, ring_out_dat, p_dat));
+            ring_mismatch($sformatf("ring cycle %0d frame %0d byte %0d: ring_out_dat %02h, expected %02h (forwarded%s)", r, p_f, p_b, ring_out_dat, p_dat,
+                                  p_own ? "" : $sformatf(", frame to node %02h", ring_mem[p_f][39:32])));
+            reply_ok = 1'b0;
           end
         end
         if (p_vld && p_b == 3) begin
           n_ring_done++;
           if (p_rd) ring_reply(p_f, r, reply, reply_ok);
+          if (!p_own && reply_ok) n_ring_fw++;
         end
       end
       // DRIVE: the byte of ring cycle r
@@ -405,20 +431,22 @@ module rim_tb;
       end
       if (cur_b < 4) begin
         op = ring_mem[cur_f][31:24];
+        // Read frames to this node carry the inverse of the expected value, so an unreplaced
+        // byte never passes; frames to other nodes carry their data as given.
         case (cur_b)
-          0:       byte_q = NODE_ID;
+          0:       byte_q = ring_mem[cur_f][39:32];
           1:       byte_q = {op == OP_WRITE, ring_mem[cur_f][22:16]};
-          2:       byte_q = (op == OP_WRITE) ? ring_mem[cur_f][7:0] : ~ring_mem[cur_f][7:0];
-          default: byte_q = (op == OP_WRITE) ? ring_mem[cur_f][15:8] : ~ring_mem[cur_f][15:8];
+          2:       byte_q = (op == OP_WRITE || !ring_own(cur_f)) ? ring_mem[cur_f][7:0] : ~ring_mem[cur_f][7:0];
+          default: byte_q = (op == OP_WRITE || !ring_own(cur_f)) ? ring_mem[cur_f][15:8] : ~ring_mem[cur_f][15:8];
         endcase
-        // Read frames carry the inverse of the expected value, so an unreplaced byte never passes.
         ring_in_vld = 1'b1;
         ring_in_dat = byte_q;
         p_vld = 1'b1;
         p_dat = byte_q;
         p_f   = cur_f;
         p_b   = cur_b;
-        p_rd  = (op != OP_WRITE);
+        p_own = ring_own(cur_f);
+        p_rd  = (op != OP_WRITE) && p_own;
         cur_b++;
       end else begin
         ring_in_vld = 1'b0;
@@ -426,6 +454,7 @@ module rim_tb;
         p_vld = 1'b0;
         p_dat = 8'd0;
         p_rd  = 1'b0;
+        p_own = 1'b0;
       end
     end
   endtask
@@ -454,14 +483,15 @@ module rim_tb;
                                   f, ring_cycle(f), ring_to_core(ring_cycle(f)), addr, want, got));
         end
       end
-      OP_PRINT: begin
-        n_ring_pr++;
-        $display("RING read %02h = %04h (%0d) in frame %0d at ring cycle %0d", addr, got, got, f, ring_cycle(f));
-      end
       default: begin
+        // op 02 and 03: the vector's data is a lower bound of the value (0: no bound)
         n_ring_pr++;
-        $display("RING read %02h = %04h in frame %0d at ring cycle %0d", addr, got, f, ring_cycle(f));
-        $display("FIGURE engine_cycles %0d", got);
+        $display("RING read %02h = %04h (%0d), lower bound %0d, in frame %0d at ring cycle %0d", addr, got, got, want, f, ring_cycle(f));
+        if (got < want) begin
+          ring_mismatch($sformatf("frame %0d (ring cycle %0d, core cycle ~%0d) read of %02h: %0d below the bound %0d",
+                                  f, ring_cycle(f), ring_to_core(ring_cycle(f)), addr, got, want));
+        end
+        if (op == OP_ENG) $display("FIGURE engine_cycles %0d", got);
       end
     endcase
   endfunction
@@ -495,8 +525,8 @@ module rim_tb;
       end
     end
     pass = (n_mis == 0) && (n_ring_mis == 0) && (n_assert == 0) && (n_vec_err == 0);
-    $display("SUMMARY test %s: %0d outputs checked (%0d residuals), %0d mismatches; %0d ring frames, %0d ring replies checked, %0d printed, %0d ring mismatches; %0d assertion failures, %0d vector errors",
-             test_name, n_checked, n_exp, n_mis, n_ring, n_ring_rd, n_ring_pr, n_ring_mis, n_assert, n_vec_err);
+    $display("SUMMARY test %s: %0d outputs checked (%0d residuals), %0d mismatches; %0d ring frames, %0d ring replies checked, %0d against a lower bound, %0d frames to other nodes forwarded, %0d ring mismatches; %0d assertion failures, %0d vector errors",
+             test_name, n_checked, n_exp, n_mis, n_ring, n_ring_rd, n_ring_pr, n_ring_fw, n_ring_mis, n_assert, n_vec_err);
     if (pass) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

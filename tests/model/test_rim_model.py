@@ -629,6 +629,16 @@ def test_apply_commits_only_on_exactly_one():
     assert commits[0][0][0] > rm.ring_to_core(64)
 
 
+def test_frames_to_other_nodes_change_nothing():
+    ops = [(10, 1, 0x02, 0x1C14, 0x53), (20, 1, 0x01, 1, 0x12), (30, 0, 0x02, 0), (40, 1, 0x01, 1),
+           (50, 1, 0x0C, 0x1234, 0xD2), (60, 0, 0x0C, 0)]
+    commits, reads = rm.ring_schedule(ops, PKG)
+    assert len(commits[0]) == 1 and commits[0][0][1] == rm.reset_config(PKG)
+    assert [r[3] for r in reads] == [PKG["THR_OFF_RST"] << 8 | PKG["THR_ON_RST"], PKG["SLOPE_RST"][4] & 0xFFFF]
+    with pytest.raises(rm.ModelError):
+        rm.ring_schedule([(10, 2, 0x1E, 0, 0x53)], PKG)
+
+
 def test_commit_near_chirp_start_is_refused():
     with pytest.raises(rm.AmbiguousTiming):
         rm.configuration_snapshot([(1000, rm.reset_config(PKG))], 1150, PKG)
@@ -660,6 +670,29 @@ def test_lengths_vectors_cover_li():
     assert result.end_cycle < 60000
 
 
+def test_engine_cycle_reads_carry_a_lower_bound():
+    test, samples, result = gv.build(gv.rotations, PKG)
+    eng = {addr: value for r, op, addr, value in result.ring if op in (2, 3)}
+    assert eng == {PKG["A_STATUS0"] + rm.STATUS_NAMES.index("ENG_LAST"): rm.ENG_MIN_4,
+                   PKG["A_STATUS0"] + rm.STATUS_NAMES.index("ENG_MAX"): rm.ENG_MIN_4}
+    # before any job has finished the bound is 0
+    early = rm.simulate(samples, [(40, 3, 0x1E, 0)], None, PKG, estimate=False)
+    assert early.ring == [(40, 3, 0x1E, 0)]
+
+
+def test_config_vectors_cover_slope_bits():
+    test, samples, result = gv.build(gv.config, PKG)     # check_slope_bits raises on a gap
+    assert [e["outcome"] for e in result.info] == ["removed"] * 16
+    assert sorted({e["job"]["trial"] for e in result.info}) == list(range(8))
+    assert all(a ^ b == 0xFFFF for a, b in zip(gv.GRID_A[:3] + (gv.SLOPE3_NEW,) + gv.GRID_A[4:], gv.GRID_B))
+    assert len([f for f in test.ring if len(f) > 4 and f[4] != PKG["RING_NODE_ID"]]) >= 6
+
+
+def test_peak_vectors_hold_exact_ties():
+    test, samples, result = gv.build(gv.peak, PKG)      # check_peak_ties raises if a tie is lost
+    assert [e["job"]["trial"] // 2 % 2 for e in result.info] == [1, 1, 0, 0]
+
+
 def test_vector_format_and_latency(tmp_path):
     gv.generate(str(tmp_path), only=["workload", "framing"], verbose=False)
     for name in ("workload", "framing"):
@@ -671,7 +704,7 @@ def test_vector_format_and_latency(tmp_path):
         cfg = [int(v, 16) for v in read("cfg")]
         smp, exp, ring = read("smp"), read("exp"), read("ring")
         assert cfg[:3] == [len(smp), len(exp), len(ring)] and len(cfg) == 8
-        assert all(len(v) == 40 for v in smp) and all(len(v) == 56 for v in exp) and all(len(v) == 16 for v in ring)
+        assert all(len(v) == 40 for v in smp) and all(len(v) == 56 for v in exp) and all(len(v) == 18 for v in ring)
         assert all(v == v.lower() for v in smp + exp + ring)
         cycles = [int(v[16:24], 16) for v in exp]
         assert cycles == sorted(cycles) and cycles[-1] < cfg[3]
