@@ -47,6 +47,9 @@ export SYNTH_REPEATABLE_BUILD  = 1
 export ABC_AREA                = 1
 # Core period; the SDC computes its periods by mode, so the flow can't read it there
 export ABC_CLOCK_PERIOD_IN_PS  = 8695
+# Booth multipliers: 92,194 cells against 106,000 with the plain array map,
+# same RTL (trial synthesis, runs/place_p2.rst)
+export SYNTH_ARGS              = -booth
 
 # FLOORPLAN
 # Outline (architecture, section 6): core area = (cells + macros) / RIM_UTILISATION,

@@ -12,7 +12,7 @@ module rim_cmac
   input  logic        op_sub,      // 0: acc[op_ch] += x * conj(s), 1: sat16(x - a[op_ch] * s)
   input  logic [1:0]  op_ch,
   input  logic [31:0] op_x,
-  input  logic [31:0] op_s,
+  input  logic [31:0] op_s,        // a CORDIC rotation output (CMAC_S_MAX, CMAC_S_SUM_MAX)
 
   input  logic        amp,
   output logic        amp_done,
@@ -25,30 +25,153 @@ module rim_cmac
   localparam int unsigned AW = CMAC_ACC_W;
   localparam int unsigned MW = CMAC_AMP_W;
 
-  // AMPLITUDES
-  logic signed [MW-1:0] amp_re_q [4];
-  logic signed [MW-1:0] amp_im_q [4];
+  // ARITHMETIC
+  // Ripple-carry adders where the path has the time; the flow maps + onto
+  // Kogge-Stone adders.
+  function automatic logic [39:0] add_rc(input logic [39:0] a, input logic [39:0] b, input logic ci);
+    logic [39:0] sum;
+    logic        c;
+    c = ci;
+    for (int i = 0; i < 40; i++) begin
+      sum[i] = a[i] ^ b[i] ^ c;
+      c      = (a[i] & b[i]) | (c & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
+  // carry-save step: {carry, sum}
+  function automatic logic [63:0] csa(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    logic [30:0] maj;
+    maj = (x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]);
+    return {maj, 1'b0, x ^ y ^ z};
+  endfunction
+
+  // a + b + c + ci, one carry-save step and the flow's prefix adder
+  function automatic logic [AW-1:0] sum3(input logic [AW-1:0] a, input logic [AW-1:0] b,
+                                          input logic [AW-1:0] c, input logic ci);
+    logic [AW-2:0] maj;
+    maj = (a[AW-2:0] & b[AW-2:0]) | (a[AW-2:0] & c[AW-2:0]) | (b[AW-2:0] & c[AW-2:0]);
+    return (a ^ b ^ c) + {maj, ci};
+  endfunction
+
+  // Signed 18 x 16 product mod 2^32: radix-4 Booth rows with the sign-extension
+  // constants in a ninth row, a carry-save tree and the final sum.
+  function automatic logic [31:0] mul_booth(input logic [17:0] a, input logic [15:0] b);
+    logic [31:0] pp [9];
+    logic [31:0] k;
+    logic [2:0]  g;
+    logic [18:0] m;
+    logic        neg;
+    logic [63:0] l1a;
+    logic [63:0] l1b;
+    logic [63:0] l1c;
+    logic [63:0] l2a;
+    logic [63:0] l2b;
+    logic [63:0] l3;
+    logic [63:0] l4;
+    k = '0;
+    for (int i = 0; i < 8; i++) begin
+      g   = {b[2*i+1], b[2*i], (i == 0) ? 1'b0 : b[(i == 0) ? 0 : 2*i-1]};  // index legal for i = 0
+      neg = g[2] & ~(g[1] & g[0]);
+      unique case (g)
+        3'b001, 3'b010, 3'b101, 3'b110: m = {a[17], a};
+        3'b011, 3'b100:                 m = {a, 1'b0};
+        default:                        m = '0;
+      endcase
+      m     = m ^ {19{neg}};
+      pp[i] = '0;
+      for (int j = 0; j < 19; j++) begin
+        if (2 * i + j < 32) begin
+          pp[i][2*i+j] = (j == 18) ? ~m[j] : m[j];
+        end
+      end
+      k      = k - (32'd1 << (2 * i + 18));
+      k[2*i] = neg;
+    end
+    pp[8] = k;
+    l1a = csa(pp[0], pp[1], pp[2]);
+    l1b = csa(pp[3], pp[4], pp[5]);
+    l1c = csa(pp[6], pp[7], pp[8]);
+    l2a = csa(l1a[31:0], l1a[63:32], l1b[31:0]);
+    l2b = csa(l1b[63:32], l1c[31:0], l1c[63:32]);
+    l3  = csa(l2a[31:0], l2a[63:32], l2b[31:0]);
+    l4  = csa(l3[31:0], l3[63:32], l2b[63:32]);
+    // the flow's prefix adder: a ripple-carry sum here would take the whole cycle
+    return l4[31:0] + l4[63:32];
+  endfunction
+
+  // ACCUMULATORS
+  // After amp each accumulator holds its channel's amplitude, sign-extended.
+  logic signed [AW-1:0] acc_re_q [4];
+  logic signed [AW-1:0] acc_im_q [4];
+
+  // OPERANDS
+  // Three products (Gauss): k1 = s_re * (a_re + a_im), k2 = a_re * u, k3 = a_im * v,
+  // re = k1 - k3, im = k1 - k2, with (u, v) = (s_re + s_im, s_re - s_im) for
+  // x * conj(s) and (s_re - s_im, s_re + s_im) for a * s.
+  logic signed [MW-1:0] opd_re;
+  logic signed [MW-1:0] opd_im;
+  logic [MW:0]          opd_sum;
+  logic [15:0]          s_plus;
+  logic [15:0]          s_minus;
+
+  always_comb begin
+    opd_re = MW'($signed(op_x[15:0]));
+    opd_im = MW'($signed(op_x[31:16]));
+    if (op_sub) begin
+      opd_re = acc_re_q[op_ch][MW-1:0];
+      opd_im = acc_im_q[op_ch][MW-1:0];
+    end
+    opd_sum = (MW+1)'(add_rc(40'(opd_re), 40'(opd_im), 1'b0));
+    s_plus  = 16'(add_rc({24'd0, op_s[15:0]}, {24'd0, op_s[31:16]}, 1'b0));
+    s_minus = 16'(add_rc({24'd0, op_s[15:0]}, {24'd0, ~op_s[31:16]}, 1'b1));
+  end
+
+  // OPERAND RANGE
+  // The widths of this unit hold for s from the CORDIC rotation and at most 2^f
+  // accumulations per channel (specification, Synthesis and fit); checked here.
+  logic [15:0] s_re_mag;
+  logic [15:0] s_im_mag;
+  logic [15:0] s_plus_mag;
+  logic [15:0] s_minus_mag;
+
+  always_comb begin
+    s_re_mag    = op_s[15] ? 16'(-op_s[15:0]) : op_s[15:0];
+    s_im_mag    = op_s[31] ? 16'(-op_s[31:16]) : op_s[31:16];
+    s_plus_mag  = s_plus[15] ? 16'(-s_plus) : s_plus;
+    s_minus_mag = s_minus[15] ? 16'(-s_minus) : s_minus;
+  end
 
   // INPUT REGISTER
-  logic        p0_vld_q;
-  logic        p0_sub_q;
-  logic [1:0]  p0_ch_q;
-  logic [31:0] p0_x_q;
-  logic [31:0] p0_s_q;
-  logic        p0_clr_q;
-  logic        p0_amp_q;
-  logic [2:0]  p0_fit_q;
+  logic                 p0_vld_q;
+  logic                 p0_sub_q;
+  logic [1:0]           p0_ch_q;
+  logic signed [MW-1:0] p0_a_re_q;
+  logic signed [MW-1:0] p0_a_im_q;
+  logic [MW:0]          p0_a_sum_q;
+  logic [15:0]          p0_s_re_q;
+  logic [15:0]          p0_u_q;
+  logic [15:0]          p0_v_q;
+  logic [31:0]          p0_x_q;
+  logic                 p0_clr_q;
+  logic                 p0_amp_q;
+  logic [2:0]           p0_fit_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p0_vld_q <= 1'b0;
-      p0_sub_q <= 1'b0;
-      p0_ch_q  <= '0;
-      p0_x_q   <= '0;
-      p0_s_q   <= '0;
-      p0_clr_q <= 1'b0;
-      p0_amp_q <= 1'b0;
-      p0_fit_q <= '0;
+      p0_vld_q   <= 1'b0;
+      p0_sub_q   <= 1'b0;
+      p0_ch_q    <= '0;
+      p0_a_re_q  <= '0;
+      p0_a_im_q  <= '0;
+      p0_a_sum_q <= '0;
+      p0_s_re_q  <= '0;
+      p0_u_q     <= '0;
+      p0_v_q     <= '0;
+      p0_x_q     <= '0;
+      p0_clr_q   <= 1'b0;
+      p0_amp_q   <= 1'b0;
+      p0_fit_q   <= '0;
     end else begin
       p0_vld_q <= op_vld;
       p0_clr_q <= clr;
@@ -57,175 +180,112 @@ module rim_cmac
         p0_fit_q <= fit_log2;
       end
       if (op_vld) begin
-        p0_sub_q <= op_sub;
-        p0_ch_q  <= op_ch;
-        p0_x_q   <= op_x;
-        p0_s_q   <= op_s;
+        p0_sub_q   <= op_sub;
+        p0_ch_q    <= op_ch;
+        p0_a_re_q  <= opd_re;
+        p0_a_im_q  <= opd_im;
+        p0_a_sum_q <= opd_sum;
+        p0_s_re_q  <= op_s[15:0];
+        p0_u_q     <= op_sub ? s_minus : s_plus;
+        p0_v_q     <= op_sub ? s_plus : s_minus;
+        p0_x_q     <= op_x;
       end
     end
   end
 
-  // PARTIAL PRODUCTS
-  // Accumulate multiplies x by conj(s), subtract multiplies a by s; the operand order is
-  // chosen so that both use the same four products. Each product is taken as two halves,
-  // by s[7:0] and by s[15:8], so that no multiplier spans a whole cycle.
-  logic signed [MW-1:0] opd_re;
-  logic signed [MW-1:0] opd_im;
-  logic signed [8:0]    s_re_lo;
-  logic signed [7:0]    s_re_hi;
-  logic signed [8:0]    s_im_lo;
-  logic signed [7:0]    s_im_hi;
-
-  always_comb begin
-    opd_re = MW'($signed(p0_x_q[15:0]));
-    opd_im = MW'($signed(p0_x_q[31:16]));
-    if (p0_sub_q) begin
-      opd_re = amp_re_q[p0_ch_q];
-      opd_im = amp_im_q[p0_ch_q];
-    end
-    s_re_lo = $signed({1'b0, p0_s_q[7:0]});
-    s_re_hi = $signed(p0_s_q[15:8]);
-    s_im_lo = $signed({1'b0, p0_s_q[23:16]});
-    s_im_hi = $signed(p0_s_q[31:24]);
-  end
-
-  logic               p1_vld_q;
-  logic               p1_sub_q;
-  logic [1:0]         p1_ch_q;
-  logic signed [26:0] p1_rr_lo_q;  // re(a) * re(s), low and high halves
-  logic signed [25:0] p1_rr_hi_q;
-  logic signed [26:0] p1_ii_lo_q;  // im(a) * im(s)
-  logic signed [25:0] p1_ii_hi_q;
-  logic signed [26:0] p1_ir_lo_q;  // im(a) * re(s)
-  logic signed [25:0] p1_ir_hi_q;
-  logic signed [26:0] p1_ri_lo_q;  // re(a) * im(s)
-  logic signed [25:0] p1_ri_hi_q;
-  logic [31:0]        p1_x_q;
-  logic               p1_clr_q;
-  logic               p1_amp_q;
-  logic [2:0]         p1_fit_q;
+  // PRODUCTS
+  logic        p1_vld_q;
+  logic        p1_sub_q;
+  logic [1:0]  p1_ch_q;
+  logic [31:0] p1_k1_q;
+  logic [31:0] p1_k2_q;
+  logic [31:0] p1_k3_q;
+  logic [31:0] p1_x_q;
+  logic        p1_clr_q;
+  logic        p1_amp_q;
+  logic [2:0]  p1_fit_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p1_vld_q   <= 1'b0;
-      p1_sub_q   <= 1'b0;
-      p1_ch_q    <= '0;
-      p1_rr_lo_q <= '0;
-      p1_rr_hi_q <= '0;
-      p1_ii_lo_q <= '0;
-      p1_ii_hi_q <= '0;
-      p1_ir_lo_q <= '0;
-      p1_ir_hi_q <= '0;
-      p1_ri_lo_q <= '0;
-      p1_ri_hi_q <= '0;
-      p1_x_q     <= '0;
-      p1_clr_q   <= 1'b0;
-      p1_amp_q   <= 1'b0;
-      p1_fit_q   <= '0;
+      p1_vld_q <= 1'b0;
+      p1_sub_q <= 1'b0;
+      p1_ch_q  <= '0;
+      p1_k1_q  <= '0;
+      p1_k2_q  <= '0;
+      p1_k3_q  <= '0;
+      p1_x_q   <= '0;
+      p1_clr_q <= 1'b0;
+      p1_amp_q <= 1'b0;
+      p1_fit_q <= '0;
     end else begin
+      // p0 holds between operations, so this stage needs no enable of its own
       p1_vld_q <= p0_vld_q;
       p1_clr_q <= p0_clr_q;
       p1_amp_q <= p0_amp_q;
       p1_fit_q <= p0_fit_q;
-      if (p0_vld_q) begin
-        p1_sub_q   <= p0_sub_q;
-        p1_ch_q    <= p0_ch_q;
-        p1_rr_lo_q <= opd_re * s_re_lo;
-        p1_rr_hi_q <= opd_re * s_re_hi;
-        p1_ii_lo_q <= opd_im * s_im_lo;
-        p1_ii_hi_q <= opd_im * s_im_hi;
-        p1_ir_lo_q <= opd_im * s_re_lo;
-        p1_ir_hi_q <= opd_im * s_re_hi;
-        p1_ri_lo_q <= opd_re * s_im_lo;
-        p1_ri_hi_q <= opd_re * s_im_hi;
-        p1_x_q     <= p0_x_q;
-      end
+      p1_sub_q <= p0_sub_q;
+      p1_ch_q  <= p0_ch_q;
+      p1_k1_q  <= mul_booth(18'(p0_a_sum_q), p0_s_re_q);
+      p1_k2_q  <= mul_booth(18'(p0_a_re_q), p0_u_q);
+      p1_k3_q  <= mul_booth(18'(p0_a_im_q), p0_v_q);
+      p1_x_q   <= p0_x_q;
     end
   end
 
-  // SUM STAGE
-  // accumulate: (rr + ii, ir - ri); subtract: (rr - ii + 2^13, ir + ri + 2^13)
-  logic               p2_vld_q;
-  logic               p2_sub_q;
-  logic [1:0]         p2_ch_q;
-  logic signed [34:0] p2_re_q;
-  logic signed [34:0] p2_im_q;
-  logic [31:0]        p2_x_q;
-  logic               p2_clr_q;
-  logic               p2_amp_q;
-  logic [2:0]         p2_fit_q;
-
-  logic signed [34:0] prod_rr;
-  logic signed [34:0] prod_ii;
-  logic signed [34:0] prod_ir;
-  logic signed [34:0] prod_ri;
-  logic signed [34:0] term_ii;
-  logic signed [34:0] term_ri;
-  logic signed [34:0] term_rnd;
-  logic signed [34:0] sum_re;
-  logic signed [34:0] sum_im;
-
-  always_comb begin
-    prod_rr  = 35'(p1_rr_lo_q) + (35'(p1_rr_hi_q) <<< 8);
-    prod_ii  = 35'(p1_ii_lo_q) + (35'(p1_ii_hi_q) <<< 8);
-    prod_ir  = 35'(p1_ir_lo_q) + (35'(p1_ir_hi_q) <<< 8);
-    prod_ri  = 35'(p1_ri_lo_q) + (35'(p1_ri_hi_q) <<< 8);
-    term_ii  = p1_sub_q ? -prod_ii : prod_ii;
-    term_ri  = p1_sub_q ? prod_ri : -prod_ri;
-    term_rnd = p1_sub_q ? 35'sd8192 : 35'sd0;
-    sum_re   = prod_rr + term_ii + term_rnd;
-    sum_im   = prod_ir + term_ri + term_rnd;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p2_vld_q <= 1'b0;
-      p2_sub_q <= 1'b0;
-      p2_ch_q  <= '0;
-      p2_re_q  <= '0;
-      p2_im_q  <= '0;
-      p2_x_q   <= '0;
-      p2_clr_q <= 1'b0;
-      p2_amp_q <= 1'b0;
-      p2_fit_q <= '0;
-    end else begin
-      p2_vld_q <= p1_vld_q;
-      p2_clr_q <= p1_clr_q;
-      p2_amp_q <= p1_amp_q;
-      p2_fit_q <= p1_fit_q;
-      if (p1_vld_q) begin
-        p2_sub_q <= p1_sub_q;
-        p2_ch_q  <= p1_ch_q;
-        p2_re_q  <= sum_re;
-        p2_im_q  <= sum_im;
-        p2_x_q   <= p1_x_q;
-      end
-    end
-  end
-
-  // ACCUMULATORS
-  // One adder pair serves the four channels; clr, amp and operations act on the
-  // accumulators in issue order.
-  logic signed [AW-1:0] acc_re_q [4];
-  logic signed [AW-1:0] acc_im_q [4];
+  // ACCUMULATE, SUBTRACT AND AMPLITUDE
+  // One adder per component serves both operations and the four channels:
+  //   accumulate  acc + k1 + ~k3 + 1     = acc + re
+  //   subtract    x*2^14 + 2^13 + ~k1 + k3 = x*2^14 + 2^13 - 1 - re, whose bits [37:14]
+  //               are x - ((re + 2^13) >>> 14)
+  // clr, amp and operations act on the accumulators in issue order. amp waits one
+  // stage more, so that amp_done keeps its timing.
+  logic                 p2_amp_q;
   logic [2:0]           fit_q;
   logic                 amp_run_q;
   logic [1:0]           amp_ch_q;
   logic                 amp_done_q;
+  logic                 amp_ok_q;    // amplitudes valid since the last clr
   logic [1:0]           acc_ch;
   logic signed [AW-1:0] acc_sel_re;
   logic signed [AW-1:0] acc_sel_im;
-  logic signed [AW-1:0] acc_sum_re;
-  logic signed [AW-1:0] acc_sum_im;
-  logic                 acc_wr;
+  logic [AW-1:0]        sum_a_re;
+  logic [AW-1:0]        sum_a_im;
+  logic [AW-1:0]        sum_k1;
+  logic [AW-1:0]        sum_k2;
+  logic [AW-1:0]        sum_k3;
+  logic [AW-1:0]        sum_re;
+  logic [AW-1:0]        sum_im;
+  logic [MW:0]          amp_sh_re;
+  logic [MW:0]          amp_sh_im;
+  logic [MW-1:0]        amp_val_re;
+  logic [MW-1:0]        amp_val_im;
+  logic                 acc_add;
+  logic [AW-1:0]        acc_wr_re;
+  logic [AW-1:0]        acc_wr_im;
 
+  // a = (acc + 2^(f+13)) >>> (f+14) is taken as v[MW:1] + v[0] with v = acc >>> (f+13)
   always_comb begin
-    acc_ch     = amp_run_q ? amp_ch_q : p2_ch_q;
+    acc_ch     = amp_run_q ? amp_ch_q : p1_ch_q;
     acc_sel_re = acc_re_q[acc_ch];
     acc_sel_im = acc_im_q[acc_ch];
-    acc_wr     = p2_vld_q && !p2_sub_q;
-    acc_sum_re = (p2_clr_q ? '0 : acc_sel_re) + AW'(p2_re_q);
-    acc_sum_im = (p2_clr_q ? '0 : acc_sel_im) + AW'(p2_im_q);
+    acc_add    = p1_vld_q && !p1_sub_q;
+    sum_a_re   = p1_clr_q ? '0 : acc_sel_re;
+    sum_a_im   = p1_clr_q ? '0 : acc_sel_im;
+    if (p1_sub_q) begin
+      sum_a_re = AW'($signed({p1_x_q[15:0], 14'h2000}));
+      sum_a_im = AW'($signed({p1_x_q[31:16], 14'h2000}));
+    end
+    sum_k1     = AW'($signed(p1_k1_q)) ^ {AW{p1_sub_q}};
+    sum_k2     = AW'($signed(p1_k2_q)) ^ {AW{!p1_sub_q}};
+    sum_k3     = AW'($signed(p1_k3_q)) ^ {AW{!p1_sub_q}};
+    sum_re     = sum3(sum_a_re, sum_k1, sum_k3, !p1_sub_q);
+    sum_im     = sum3(sum_a_im, sum_k1, sum_k2, !p1_sub_q);
+    amp_sh_re  = (MW+1)'(acc_sel_re >>> (5'd13 + {2'd0, fit_q}));
+    amp_sh_im  = (MW+1)'(acc_sel_im >>> (5'd13 + {2'd0, fit_q}));
+    amp_val_re = MW'(add_rc(40'(amp_sh_re[MW:1]), 40'd0, amp_sh_re[0]));
+    amp_val_im = MW'(add_rc(40'(amp_sh_im[MW:1]), 40'd0, amp_sh_im[0]));
+    acc_wr_re  = amp_run_q ? AW'($signed(amp_val_re)) : sum_re;
+    acc_wr_im  = amp_run_q ? AW'($signed(amp_val_im)) : sum_im;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,14 +296,14 @@ module rim_cmac
       end
       fit_q <= '0;
     end else begin
-      if (p2_clr_q) begin
-        fit_q <= p2_fit_q;
+      if (p1_clr_q) begin
+        fit_q <= p1_fit_q;
       end
       for (int c = 0; c < 4; c++) begin
-        if (acc_wr && p2_ch_q == 2'(c)) begin
-          acc_re_q[c] <= acc_sum_re;
-          acc_im_q[c] <= acc_sum_im;
-        end else if (p2_clr_q) begin
+        if ((amp_run_q || acc_add) && acc_ch == 2'(c)) begin
+          acc_re_q[c] <= acc_wr_re;
+          acc_im_q[c] <= acc_wr_im;
+        end else if (p1_clr_q) begin
           acc_re_q[c] <= '0;
           acc_im_q[c] <= '0;
         end
@@ -251,41 +311,34 @@ module rim_cmac
     end
   end
 
-  // AMPLITUDE ROUNDING
-  // a = (acc + 2^(f+13)) >>> (f+14) is taken as v[18:1] + v[0] with v = acc >>> (f+13), one
-  // channel per cycle; the 18-bit result wraps.
-  logic [MW:0]          amp_sh_re;
-  logic [MW:0]          amp_sh_im;
-  logic [MW-1:0]        amp_val_re;
-  logic [MW-1:0]        amp_val_im;
-
-  always_comb begin
-    amp_sh_re  = (MW+1)'(acc_sel_re >>> (5'd13 + {2'd0, fit_q}));
-    amp_sh_im  = (MW+1)'(acc_sel_im >>> (5'd13 + {2'd0, fit_q}));
-    amp_val_re = amp_sh_re[MW:1] + MW'(amp_sh_re[0]);
-    amp_val_im = amp_sh_im[MW:1] + MW'(amp_sh_im[0]);
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      p2_amp_q   <= 1'b0;
+      amp_ok_q   <= 1'b0;
       amp_run_q  <= 1'b0;
       amp_ch_q   <= '0;
       amp_done_q <= 1'b0;
-      for (int c = 0; c < 4; c++) begin
-        amp_re_q[c] <= '0;
-        amp_im_q[c] <= '0;
-      end
     end else begin
       assert (!(op_vld && !op_sub && (amp_run_q || p0_amp_q || p1_amp_q || p2_amp_q)))
         else $error("rim_cmac: accumulate while the amplitudes are computed");
+      assert (!(op_vld && op_sub && !amp_ok_q && !amp_done_q))
+        else $error("rim_cmac: subtract before the amplitudes are ready");
+      assert (!op_vld || (s_re_mag <= CMAC_S_MAX && s_im_mag <= CMAC_S_MAX &&
+                          s_plus_mag <= CMAC_S_SUM_MAX && s_minus_mag <= CMAC_S_SUM_MAX))
+        else $error("rim_cmac: s = (%0d, %0d) outside the CORDIC rotation range",
+                    $signed(op_s[15:0]), $signed(op_s[31:16]));
+      p2_amp_q   <= p1_amp_q;
       amp_done_q <= 1'b0;
+      if (clr) begin
+        amp_ok_q <= 1'b0;
+      end else if (amp_done_q) begin
+        amp_ok_q <= 1'b1;
+      end
       if (p2_amp_q) begin
         amp_run_q <= 1'b1;
         amp_ch_q  <= '0;
       end else if (amp_run_q) begin
-        amp_re_q[amp_ch_q] <= $signed(amp_val_re);
-        amp_im_q[amp_ch_q] <= $signed(amp_val_im);
-        amp_ch_q           <= amp_ch_q + 2'd1;
+        amp_ch_q <= amp_ch_q + 2'd1;
         if (amp_ch_q == 2'd3) begin
           amp_run_q  <= 1'b0;
           amp_done_q <= 1'b1;
@@ -294,47 +347,45 @@ module rim_cmac
     end
   end
 
-  // SUBTRACTION
-  logic signed [20:0] est_re;
-  logic signed [20:0] est_im;
-  logic signed [21:0] diff_re;
-  logic signed [21:0] diff_im;
-  logic [15:0]        res_re;
-  logic [15:0]        res_im;
+  // SATURATION
+  logic [15:0] res_re;
+  logic [15:0] res_im;
 
   always_comb begin
-    est_re  = p2_re_q[34:14];
-    est_im  = p2_im_q[34:14];
-    diff_re = 22'($signed(p2_x_q[15:0])) - 22'(est_re);
-    diff_im = 22'($signed(p2_x_q[31:16])) - 22'(est_im);
-    res_re  = diff_re[15:0];
-    res_im  = diff_im[15:0];
-    if (diff_re > 22'sd32767) begin
-      res_re = 16'h7FFF;
-    end else if (diff_re < -22'sd32768) begin
-      res_re = 16'h8000;
+    res_re = sum_re[29:14];
+    res_im = sum_im[29:14];
+    if (sum_re[AW-1:29] != '0 && sum_re[AW-1:29] != '1) begin
+      res_re = sum_re[AW-1] ? 16'h8000 : 16'h7FFF;
     end
-    if (diff_im > 22'sd32767) begin
-      res_im = 16'h7FFF;
-    end else if (diff_im < -22'sd32768) begin
-      res_im = 16'h8000;
+    if (sum_im[AW-1:29] != '0 && sum_im[AW-1:29] != '1) begin
+      res_im = sum_im[AW-1] ? 16'h8000 : 16'h7FFF;
     end
   end
 
+  // RESULT AND OUTPUT REGISTERS
+  logic        p2_vld_q;
+  logic [1:0]  p2_ch_q;
+  logic [31:0] p2_dat_q;
   logic        res_vld_q;
   logic [1:0]  res_ch_q;
   logic [31:0] res_dat_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      p2_vld_q  <= 1'b0;
+      p2_ch_q   <= '0;
+      p2_dat_q  <= '0;
       res_vld_q <= 1'b0;
       res_ch_q  <= '0;
       res_dat_q <= '0;
     end else begin
-      res_vld_q <= p2_vld_q && p2_sub_q;
-      if (p2_vld_q && p2_sub_q) begin
+      p2_vld_q  <= p1_vld_q && p1_sub_q;
+      p2_ch_q   <= p1_ch_q;
+      p2_dat_q  <= {res_im, res_re};
+      res_vld_q <= p2_vld_q;
+      if (p2_vld_q) begin
         res_ch_q  <= p2_ch_q;
-        res_dat_q <= {res_im, res_re};
+        res_dat_q <= p2_dat_q;
       end
     end
   end

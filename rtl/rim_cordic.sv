@@ -43,6 +43,19 @@ module rim_cordic
     endcase
   endfunction
 
+  // RIPPLE-CARRY ADDER
+  // The flow maps + onto Kogge-Stone adders; one 20-bit ripple per stage fits the cycle.
+  function automatic logic [19:0] add_rc(input logic [19:0] a, input logic [19:0] b, input logic ci);
+    logic [19:0] sum;
+    logic        c;
+    c = ci;
+    for (int i = 0; i < 20; i++) begin
+      sum[i] = a[i] ^ b[i] ^ c;
+      c      = (a[i] & b[i]) | (c & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
   // INPUT REGISTER
   logic                   vld_in_q;
   logic                   mode_in_q;
@@ -83,8 +96,8 @@ module rim_cordic
     y_four = {{2{arg_b_q[15]}}, arg_b_q, 2'b00};
     if (!mode_in_q) begin
       if (arg_a_q[15]) begin
-        x_init = -x_four;
-        y_init = -y_four;
+        x_init = add_rc(~x_four, 20'd0, 1'b1);
+        y_init = add_rc(~y_four, 20'd0, 1'b1);
         z_init = 20'sh80000;
       end else begin
         x_init = x_four;
@@ -163,10 +176,10 @@ module rim_cordic
       x_shift = x_prev >>> i;
       y_term  = y_shift ^ {20{dir_pos}};
       x_term  = x_shift ^ {20{~dir_pos}};
-      z_term  = dir_pos ? -atan_step(i) : atan_step(i);
-      x_next  = x_prev + y_term + {19'd0, dir_pos};
-      y_next  = y_prev + x_term + {19'd0, ~dir_pos};
-      z_next  = z_prev + z_term;
+      z_term  = atan_step(i) ^ {20{dir_pos}};
+      x_next  = add_rc(x_prev, y_term, dir_pos);
+      y_next  = add_rc(y_prev, x_term, ~dir_pos);
+      z_next  = add_rc(z_prev, z_term, dir_pos);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -199,9 +212,9 @@ module rim_cordic
 
   // (Z + 8) >> 4 and (X + 2) >>> 2 as the truncated value plus the first dropped bit
   always_comb begin
-    theta_round = z_q[LAST][19:4] + {15'd0, z_q[LAST][3]};
-    x_quarter   = 19'($signed(x_q[LAST][19:2])) + {18'd0, x_q[LAST][1]};
-    y_quarter   = 19'($signed(y_q[LAST][19:2])) + {18'd0, y_q[LAST][1]};
+    theta_round = 16'(add_rc({4'd0, z_q[LAST][19:4]}, 20'd0, z_q[LAST][3]));
+    x_quarter   = 19'(add_rc(20'($signed(x_q[LAST][19:2])), 20'd0, x_q[LAST][1]));
+    y_quarter   = 19'(add_rc(20'($signed(y_q[LAST][19:2])), 20'd0, y_q[LAST][1]));
     x_sat       = x_quarter[15:0];
     y_sat       = y_quarter[15:0];
     if (x_quarter > 19'sd32767) begin

@@ -1,6 +1,9 @@
-// Envelope detector of one channel: magnitude, eight-sample moving sum, noise floor and hysteresis; out_vld DET_LAT cycles after in_vld (specification, Envelope detector).
+// Envelope detector of one channel: magnitude, eight-sample moving sum, burst state and noise floor, with the floor update and threshold level computed in the raw port; out_vld DET_LAT cycles after in_vld (specification, Envelope detector).
 module rim_envdet
   import rim_pkg::*;
+#(
+  parameter bit LATE_FLOOR = 1'b0     // 1: floor update taken one cycle after the decision
+)
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,10 +15,11 @@ module rim_envdet
   input  logic        in_eq7,         // index == DET_START
   input  logic [31:0] in_dat,         // {Q, I}
 
-  input  logic [7:0]  thr_on,
-  input  logic [7:0]  thr_off,
-  input  logic [15:0] floor_min,
-  input  logic [2:0]  floor_shift,
+  // FLOOR AND THRESHOLD (shared arithmetic of the raw port)
+  output logic [20:0] floor,          // floor_q
+  output logic [16:0] dec_avg,        // avg of the sample under decision
+  input  logic [20:0] floor_upd,      // floor_q + ((16*avg - floor_q) >>> FLOOR_SHIFT), clipped
+  input  logic [20:0] lvl,            // (floor_eff * THR + (burst ? 15 : 16)) >> 4, registered
 
   output logic        out_vld,
   output logic        out_burst,      // in_burst[n], state after the sample
@@ -23,14 +27,12 @@ module rim_envdet
 );
 
   // STAGE 1: MAGNITUDE
-  logic [15:0] abs_i;
-  logic [15:0] abs_q;
+  // |x| = (x ^ sign) + sign; both signs enter the sum as carries.
   logic [16:0] mag;
 
   always_comb begin
-    abs_i = in_dat[15] ? (~in_dat[15:0] + 16'd1) : in_dat[15:0];
-    abs_q = in_dat[31] ? (~in_dat[31:16] + 16'd1) : in_dat[31:16];
-    mag   = {1'b0, abs_i} + {1'b0, abs_q};
+    mag = {1'b0, in_dat[15:0] ^ {16{in_dat[15]}}} + {1'b0, in_dat[31:16] ^ {16{in_dat[31]}}}
+          + {16'd0, in_dat[15]} + {16'd0, in_dat[31]};
   end
 
   logic        s1_vld_q;
@@ -56,8 +58,9 @@ module rim_envdet
   end
 
   // STAGE 2: MOVING SUM
-  // part_q is the sum of the seven magnitudes before the current one; sample 0
-  // clears the window, so the sum covers only this chirp's samples.
+  // part_q is the sum of the seven magnitudes before the current one. The
+  // window is not cleared at sample 0: below index 7 its oldest word belongs
+  // to an earlier chirp and is masked, so the sum covers only this chirp.
   logic [16:0] win_q [7];
   logic [18:0] part_q;
   logic [19:0] sum;
@@ -65,7 +68,7 @@ module rim_envdet
   logic [16:0] oldest;
 
   always_comb begin
-    oldest = s1_first_q ? 17'd0 : win_q[6];
+    oldest = s1_ge7_q ? win_q[6] : 17'd0;
     sum    = (s1_first_q ? 20'd0 : {1'b0, part_q}) + {3'd0, mag_q};
     part_d = sum[18:0] - {2'd0, oldest};
   end
@@ -89,7 +92,7 @@ module rim_envdet
     end else begin
       win_q[0] <= mag_q;
       for (int i = 1; i < 7; i++) begin
-        win_q[i] <= s1_first_q ? 17'd0 : win_q[i-1];
+        win_q[i] <= win_q[i-1];
       end
       part_q <= part_d;
     end
@@ -117,68 +120,33 @@ module rim_envdet
     end
   end
 
-  // THRESHOLD PRODUCT
-  // Registered twice from floor_q (floor_eff, then the product), so a sample
-  // finds the product of the state after the previous one if they are at
-  // least three cycles apart.
+  // STAGE 3: DECISION AND FLOOR
+  // 16*avg > P is avg >= (P + 16) >> 4, and 16*avg < P is avg < (P + 15) >> 4,
+  // so one compare with the level of the current state decides. With
+  // LATE_FLOOR the floor update is written in the cycle after the decision
+  // (upd_q), when the raw port's shared floor arithmetic serves this detector.
   logic [20:0] floor_q;
   logic        burst_q;
-  logic [16:0] feff_q;
-  logic [24:0] prod_q;
-  logic [16:0] feff;
-  logic [7:0]  thr_sel;
+  logic [16:0] avg;
+  logic        above;
+  logic        burst_d;
+  logic [20:0] floor_d;
+  logic        held_q;
+  logic        held_d;
+  logic        upd_q;
+  logic        upd_d;
+  logic [16:0] avg_q;
 
   always_comb begin
-    feff    = (floor_q[20:4] > {1'b0, floor_min}) ? floor_q[20:4] : {1'b0, floor_min};
-    thr_sel = burst_q ? thr_off : thr_on;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      feff_q <= 17'd0;
-      prod_q <= 25'd0;
-    end else begin
-      feff_q <= feff;
-      prod_q <= {8'd0, feff_q} * {17'd0, thr_sel};
-    end
-  end
-
-  // STAGE 3: DECISION AND FLOOR
-  logic [16:0]        avg;
-  logic [20:0]        avg16;
-  logic               on_hit;
-  logic               off_hit;
-  logic signed [22:0] diff;
-  logic signed [22:0] step;
-  logic signed [22:0] floor_sum;
-  logic [20:0]        floor_upd;
-  logic               burst_d;
-  logic [20:0]        floor_d;
-  logic               held_q;
-  logic               held_d;
-  logic [16:0]        avg_q;
-
-  always_comb begin
-    avg       = avg_s2_q;
-    avg16     = {avg, 4'd0};
-    on_hit    = {4'd0, avg16} > prod_q;
-    off_hit   = {4'd0, avg16} < prod_q;
-    diff      = $signed({2'b00, avg16}) - $signed({2'b00, floor_q});
-    step      = diff >>> floor_shift;
-    floor_sum = $signed({2'b00, floor_q}) + step;
-    if (floor_sum < 23'sd0) begin
-      floor_upd = 21'd0;
-    end else if (floor_sum > $signed({2'b00, FLOOR_MAX})) begin
-      floor_upd = FLOOR_MAX;
-    end else begin
-      floor_upd = floor_sum[20:0];
-    end
+    avg   = avg_s2_q;
+    above = {4'd0, avg} >= lvl;
   end
 
   always_comb begin
     burst_d = burst_q;
-    floor_d = floor_q;
+    floor_d = upd_q ? floor_upd : floor_q;
     held_d  = held_q;
+    upd_d   = 1'b0;
     if (s2_vld_q) begin
       if (s2_first_q) begin
         burst_d = 1'b0;
@@ -189,12 +157,14 @@ module rim_envdet
         end
       end else if (s2_ge7_q) begin
         if (!burst_q) begin
-          if (on_hit) begin
+          if (above) begin
             burst_d = 1'b1;
+          end else if (LATE_FLOOR) begin
+            upd_d = 1'b1;
           end else begin
             floor_d = floor_upd;
           end
-        end else if (off_hit) begin
+        end else if (!above) begin
           burst_d = 1'b0;
         end
         held_d = (s2_eq7_q | held_q) & burst_d;
@@ -209,11 +179,13 @@ module rim_envdet
       floor_q   <= FLOOR_MAX;
       burst_q   <= 1'b0;
       held_q    <= 1'b0;
+      upd_q     <= 1'b0;
       out_vld_q <= 1'b0;
     end else begin
       floor_q   <= floor_d;
       burst_q   <= burst_d;
       held_q    <= held_d;
+      upd_q     <= upd_d;
       out_vld_q <= s2_vld_q;
     end
   end
@@ -227,13 +199,15 @@ module rim_envdet
     end
   end
 
+  assign floor     = floor_q;
+  assign dec_avg   = avg_s2_q;
   assign out_vld   = out_vld_q;
   assign out_burst = burst_q;
   assign out_avg   = avg_q;
 
   // ASSERTIONS
   a_gap: assert property (@(posedge clk) disable iff (!rst_n)
-    !(in_vld && (s1_vld_q || s2_vld_q)))
-    else $error("rim_envdet: samples closer than three cycles");
+    !(in_vld && (s1_vld_q || s2_vld_q || out_vld_q)))
+    else $error("rim_envdet: samples closer than SMP_GAP_MIN cycles");
 
 endmodule

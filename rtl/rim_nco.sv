@@ -14,6 +14,19 @@ module rim_nco
   output logic [15:0] phase
 );
 
+  // RIPPLE-CARRY ADDER
+  // The flow maps + onto Kogge-Stone adders; a 32-bit ripple fits the cycle here.
+  function automatic logic [31:0] add_rc(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] sum;
+    logic        c;
+    c = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      sum[i] = a[i] ^ b[i] ^ c;
+      c      = (a[i] & b[i]) | (c & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
   // PHASE STATE
   // phase_q holds phi + 2^15, so that the rounded phase is its upper half.
   logic [31:0] phase_q;
@@ -26,12 +39,12 @@ module rim_nco
       dphi_q  <= '0;
       ddphi_q <= '0;
     end else if (load) begin
-      phase_q <= phi + 32'h0000_8000;
+      phase_q <= {16'(add_rc({16'd0, phi[31:16]}, {31'd0, phi[15]})), ~phi[15], phi[14:0]};
       dphi_q  <= dphi;
       ddphi_q <= ddphi;
     end else if (step) begin
-      phase_q <= phase_q + dphi_q;
-      dphi_q  <= dphi_q + ddphi_q;
+      phase_q <= add_rc(phase_q, dphi_q);
+      dphi_q  <= add_rc(dphi_q, ddphi_q);
     end
   end
 

@@ -28,6 +28,94 @@ module rim_newton
   output logic [31:0] ddphi
 );
 
+  // ARITHMETIC
+  // Ripple-carry adders where the path has the time; the flow maps + onto
+  // Kogge-Stone adders.
+  function automatic logic [31:0] add_rc(input logic [31:0] a, input logic [31:0] b, input logic ci);
+    logic [31:0] sum;
+    logic        c;
+    c = ci;
+    for (int i = 0; i < 32; i++) begin
+      sum[i] = a[i] ^ b[i] ^ c;
+      c      = (a[i] & b[i]) | (c & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
+  // a < b for signed values whose difference fits 16 bits
+  function automatic logic less(input logic [15:0] a, input logic [15:0] b);
+    logic c;
+    c = 1'b1;
+    for (int i = 0; i < 15; i++) begin
+      c = (a[i] & ~b[i]) | (c & (a[i] ^ ~b[i]));
+    end
+    return a[15] ^ ~b[15] ^ c;
+  endfunction
+
+  // every NEWTON_Q within 7 below its extraction bit
+  function automatic logic qx_fits();
+    logic ok;
+    ok = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      ok = ok && (int'(NEWTON_Q0[k]) <= NEWTON_QX0) && (int'(NEWTON_Q0[k]) + 7 >= NEWTON_QX0);
+      ok = ok && (int'(NEWTON_Q1[k]) <= NEWTON_QX) && (int'(NEWTON_Q1[k]) + 7 >= NEWTON_QX);
+      ok = ok && (int'(NEWTON_Q2[k]) <= NEWTON_QX) && (int'(NEWTON_Q2[k]) + 7 >= NEWTON_QX);
+    end
+    return ok;
+  endfunction
+
+  // carry-save step: {carry, sum}
+  function automatic logic [69:0] csa(input logic [34:0] x, input logic [34:0] y, input logic [34:0] z);
+    logic [33:0] maj;
+    maj = (x[33:0] & y[33:0]) | (x[33:0] & z[33:0]) | (y[33:0] & z[33:0]);
+    return {maj, 1'b0, x ^ y ^ z};
+  endfunction
+
+  // Signed 17 x 18 product: radix-4 Booth rows with the sign-extension constants
+  // in a tenth row, a carry-save tree and the final sum.
+  function automatic logic [34:0] mul_booth(input logic [16:0] a, input logic [17:0] b);
+    logic [34:0] pp [10];
+    logic [34:0] k;
+    logic [2:0]  g;
+    logic [17:0] m;
+    logic        neg;
+    logic [69:0] l1a;
+    logic [69:0] l1b;
+    logic [69:0] l1c;
+    logic [69:0] l2a;
+    logic [69:0] l2b;
+    logic [69:0] l3;
+    logic [69:0] l4;
+    logic [69:0] l5;
+    k = '0;
+    for (int i = 0; i < 9; i++) begin
+      g   = {b[2*i+1], b[2*i], (i == 0) ? 1'b0 : b[(i == 0) ? 0 : 2*i-1]};  // index legal for i = 0
+      neg = g[2] & ~(g[1] & g[0]);
+      unique case (g)
+        3'b001, 3'b010, 3'b101, 3'b110: m = {a[16], a};
+        3'b011, 3'b100:                 m = {a, 1'b0};
+        default:                        m = '0;
+      endcase
+      m     = m ^ {18{neg}};
+      pp[i] = '0;
+      for (int j = 0; j < 18; j++) begin
+        pp[i][2*i+j] = (j == 17) ? ~m[j] : m[j];
+      end
+      k      = k - (35'd1 << (2 * i + 17));
+      k[2*i] = neg;
+    end
+    pp[9] = k;
+    l1a = csa(pp[0], pp[1], pp[2]);
+    l1b = csa(pp[3], pp[4], pp[5]);
+    l1c = csa(pp[6], pp[7], pp[9]);
+    l2a = csa(l1a[34:0], l1a[69:35], l1b[34:0]);
+    l2b = csa(l1b[69:35], l1c[34:0], l1c[69:35]);
+    l3  = csa(l2a[34:0], l2a[69:35], l2b[34:0]);
+    l4  = csa(l3[34:0], l3[69:35], l2b[69:35]);
+    l5  = csa(l4[34:0], l4[69:35], pp[8]);
+    return l5[34:0] + l5[69:35];
+  endfunction
+
   // JOB REGISTERS
   logic [8:0]         seg_start_q;
   logic [8:0]         seg_end_q;
@@ -49,9 +137,8 @@ module rim_newton
 
   win_state_e         win_state_q;
   logic [3:0]         div_step_q;
-  logic [19:0]        rem_q;       // 2*|m_s|*4096 + |K_c|, then the remainder
-  logic [26:0]        div_q;       // 2*|K_c| * 2^step
-  logic [10:0]        quo_q;
+  logic [29:0]        div_q;       // {remainder, numerator bits not yet taken}, then quotient bits
+  logic [16:0]        dvs_q;       // 2*|K_c|
   logic signed [11:0] shift_q;     // q
   logic [8:0]         centre_q;    // t_c
   logic [8:0]         win_start_q;
@@ -71,15 +158,18 @@ module rim_newton
   logic               fin_vld_q;
 
   // WINDOW SIZE AND DIVIDER INPUTS
+  logic [9:0]         seg_diff;
   logic [9:0]         seg_len;
   logic [7:0]         seg_ctr;
   logic [1:0]         len_next;
   logic [6:0]         bin_abs;
   logic [15:0]        slope_abs;
+  logic [19:0]        div_num;     // 2*|m_s|*4096 + |K_c|
 
   always_comb begin
-    seg_len    = {1'b0, seg_end} - {1'b0, seg_start} + 10'd1;
-    seg_ctr    = 8'((seg_end - seg_start) >> 1);
+    seg_diff  = 10'(add_rc({23'd0, seg_end}, ~{23'd0, seg_start}, 1'b1));
+    seg_len   = 10'(add_rc({22'd0, seg_diff}, 32'd0, 1'b1));
+    seg_ctr   = seg_diff[8:1];
     len_next  = 2'd0;
     if (seg_len >= 10'd32) begin
       len_next = 2'd2;
@@ -88,8 +178,9 @@ module rim_newton
     end else if (seg_len >= 10'd16) begin
       len_next = 2'd1;
     end
-    bin_abs   = peak_bin[6] ? 7'(-peak_bin) : peak_bin;
-    slope_abs = slope[15] ? 16'(-slope) : slope;
+    bin_abs   = peak_bin[6] ? 7'(add_rc(~{25'd0, peak_bin}, 32'd0, 1'b1)) : peak_bin;
+    slope_abs = slope[15] ? 16'(add_rc(~{16'd0, slope}, 32'd0, 1'b1)) : slope;
+    div_num   = 20'(add_rc({12'd0, bin_abs, 13'd0}, {16'd0, slope_abs}, 1'b0));
   end
 
   // WINDOW CONSTANTS
@@ -99,12 +190,12 @@ module rim_newton
   logic signed [17:0]  u_first_dd;  // 4*(1 - N) + 4
   logic signed [17:0]  g00;
   logic signed [17:0]  g02;
-  logic signed [17:0]  g11;
+  logic signed [17:0]  g11_neg;     // -G11
   logic signed [17:0]  g20;
   logic signed [17:0]  g22;
-  logic [4:0]          q0;
-  logic [4:0]          q1;
-  logic [4:0]          q2;
+  logic [2:0]          sh0;         // NEWTON_QX0 - Q0
+  logic [2:0]          sh1;         // NEWTON_QX - Q1
+  logic [2:0]          sh2;         // NEWTON_QX - Q2
 
   // N = 32 unless the window code selects another size
   always_comb begin
@@ -114,12 +205,12 @@ module rim_newton
     u_first_dd = -18'sd120;
     g00        = NEWTON_G00[2];
     g02        = NEWTON_G02[2];
-    g11        = NEWTON_G11[2];
+    g11_neg    = -NEWTON_G11[2];
     g20        = NEWTON_G20[2];
     g22        = NEWTON_G22[2];
-    q0         = NEWTON_Q0[2];
-    q1         = NEWTON_Q1[2];
-    q2         = NEWTON_Q2[2];
+    sh0        = 3'(NEWTON_QX0 - NEWTON_Q0[2]);
+    sh1        = 3'(NEWTON_QX - NEWTON_Q1[2]);
+    sh2        = 3'(NEWTON_QX - NEWTON_Q2[2]);
     case (len_q)
       2'd0: begin
         half_n     = 5'd4;
@@ -128,12 +219,12 @@ module rim_newton
         u_first_dd = -18'sd24;
         g00        = NEWTON_G00[0];
         g02        = NEWTON_G02[0];
-        g11        = NEWTON_G11[0];
+        g11_neg    = -NEWTON_G11[0];
         g20        = NEWTON_G20[0];
         g22        = NEWTON_G22[0];
-        q0         = NEWTON_Q0[0];
-        q1         = NEWTON_Q1[0];
-        q2         = NEWTON_Q2[0];
+        sh0        = 3'(NEWTON_QX0 - NEWTON_Q0[0]);
+        sh1        = 3'(NEWTON_QX - NEWTON_Q1[0]);
+        sh2        = 3'(NEWTON_QX - NEWTON_Q2[0]);
       end
       2'd1: begin
         half_n     = 5'd8;
@@ -142,12 +233,12 @@ module rim_newton
         u_first_dd = -18'sd56;
         g00        = NEWTON_G00[1];
         g02        = NEWTON_G02[1];
-        g11        = NEWTON_G11[1];
+        g11_neg    = -NEWTON_G11[1];
         g20        = NEWTON_G20[1];
         g22        = NEWTON_G22[1];
-        q0         = NEWTON_Q0[1];
-        q1         = NEWTON_Q1[1];
-        q2         = NEWTON_Q2[1];
+        sh0        = 3'(NEWTON_QX0 - NEWTON_Q0[1]);
+        sh1        = 3'(NEWTON_QX - NEWTON_Q1[1]);
+        sh2        = 3'(NEWTON_QX - NEWTON_Q2[1]);
       end
       2'd3: begin
         half_n     = 5'd12;
@@ -156,12 +247,12 @@ module rim_newton
         u_first_dd = -18'sd88;
         g00        = NEWTON_G00[3];
         g02        = NEWTON_G02[3];
-        g11        = NEWTON_G11[3];
+        g11_neg    = -NEWTON_G11[3];
         g20        = NEWTON_G20[3];
         g22        = NEWTON_G22[3];
-        q0         = NEWTON_Q0[3];
-        q1         = NEWTON_Q1[3];
-        q2         = NEWTON_Q2[3];
+        sh0        = 3'(NEWTON_QX0 - NEWTON_Q0[3]);
+        sh1        = 3'(NEWTON_QX - NEWTON_Q1[3]);
+        sh2        = 3'(NEWTON_QX - NEWTON_Q2[3]);
       end
       default: begin
       end
@@ -169,28 +260,33 @@ module rim_newton
   end
 
   // WINDOW DATAPATH
-  logic [19:0]        div_diff;
-  logic               div_ge;
+  // Restoring division, one quotient bit a cycle, bits 10 down to 0. The partial
+  // remainder never exceeds the numerator bits taken so far, below 2^19 before the
+  // last step; a quotient of 2048 or more leaves every bit set, 2047, and is clipped
+  // to 1024 like any quotient above 1024.
+  logic [20:0]        div_diff;
+  logic [19:0]        div_rem;
   logic [10:0]        shift_mag;
-  logic signed [11:0] centre_raw;   // seg_start + ctr - q
-  logic signed [11:0] centre_lo;    // seg_start + N/2
-  logic signed [11:0] centre_hi;    // seg_end - N/2 + 1
-  logic signed [11:0] centre_max;
+  logic [15:0]        centre_raw;   // seg_start + ctr - q
+  logic [15:0]        centre_lo;    // seg_start + N/2
+  logic [15:0]        centre_hi;    // seg_end - N/2 + 1
+  logic [15:0]        centre_max;
   logic [8:0]         centre_min;
   logic [9:0]         us_double;
   logic [9:0]         cv_double;
 
   always_comb begin
-    div_ge     = ({7'd0, rem_q} >= div_q);
-    div_diff   = rem_q - div_q[19:0];
-    shift_mag  = (quo_q > 11'd1024) ? 11'd1024 : quo_q;
-    centre_raw = $signed({3'd0, seg_start_q}) + $signed({4'd0, ctr_q}) - shift_q;
-    centre_lo  = $signed({3'd0, seg_start_q}) + $signed({7'd0, half_n});
-    centre_hi  = $signed({3'd0, seg_end_q}) - $signed({7'd0, half_n}) + 12'sd1;
-    centre_max = (centre_raw > centre_lo) ? centre_raw : centre_lo;
-    centre_min = (centre_max < centre_hi) ? centre_max[8:0] : centre_hi[8:0];
-    us_double  = {seg_start_q, 1'b1} - {centre_q, 1'b0};
-    cv_double  = {centre_q, 1'b0} - {seg_start_q, 1'b0} - {1'b0, ctr_q, 1'b0} - 10'd1;
+    div_rem    = {div_q[29:11], div_q[10]};
+    div_diff   = 21'(add_rc({12'd0, div_rem}, ~{15'd0, dvs_q}, 1'b1));
+    shift_mag  = (div_q[10] && (div_q[9:0] != 10'd0)) ? 11'd1024 : div_q[10:0];
+    // 16-bit two's complement: every difference below keeps its sign in bit 15
+    centre_raw = 16'(add_rc(add_rc(32'(seg_start_q), 32'(ctr_q), 1'b0), ~32'(shift_q), 1'b1));
+    centre_lo  = 16'(add_rc(32'(seg_start_q), 32'(half_n), 1'b0));
+    centre_hi  = 16'(add_rc(32'(seg_end_q), ~32'(5'(half_n - 5'd1)), 1'b1));
+    centre_max = less(centre_lo, centre_raw) ? centre_raw : centre_lo;
+    centre_min = less(centre_max, centre_hi) ? centre_max[8:0] : centre_hi[8:0];
+    us_double  = {9'(add_rc({23'd0, seg_start_q}, ~{23'd0, centre_q}, 1'b1)), 1'b1};
+    cv_double  = {9'(add_rc(add_rc({23'd0, centre_q}, ~{23'd0, seg_start_q}, 1'b1), ~{24'd0, ctr_q}, 1'b0)), 1'b1};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,9 +300,8 @@ module rim_newton
       neg_q       <= 1'b0;
       zero_q      <= 1'b0;
       div_step_q  <= '0;
-      rem_q       <= '0;
       div_q       <= '0;
-      quo_q       <= '0;
+      dvs_q       <= '0;
       shift_q     <= '0;
       centre_q    <= '0;
       win_start_q <= '0;
@@ -227,19 +322,17 @@ module rim_newton
         neg_q       <= peak_bin[6] ^ slope[15];
         zero_q      <= (slope == 16'd0);
         div_step_q  <= 4'd10;
-        rem_q       <= {bin_abs, 13'd0} + {4'd0, slope_abs};
-        div_q       <= {slope_abs, 11'd0};
-        quo_q       <= '0;
+        div_q       <= {10'd0, div_num};
+        dvs_q       <= {slope_abs, 1'b0};
       end else begin
         unique case (win_state_q)
           WS_DIV: begin
-            // Quotient bits 10..0 only: a quotient of 2048 or more leaves every bit set,
-            // 2047, and is clipped to 1024 like any quotient above 1024.
-            if (div_ge) begin
-              rem_q <= div_diff;
+            // div_q shifts left one bit a step; the quotient bit enters at bit 0
+            if (!div_diff[20]) begin
+              div_q <= {div_diff[18:0], div_q[9:0], 1'b1};
+            end else begin
+              div_q <= {div_q[28:0], 1'b0};
             end
-            quo_q <= {quo_q[9:0], div_ge};
-            div_q <= {1'b0, div_q[26:1]};
             div_step_q <= div_step_q - 4'd1;
             if (div_step_q == 4'd0) begin
               win_state_q <= WS_CLIP;
@@ -260,7 +353,7 @@ module rim_newton
             win_state_q <= WS_WIN;
           end
           WS_WIN: begin
-            win_start_q <= centre_q - {4'd0, half_n};
+            win_start_q <= 9'(add_rc({23'd0, centre_q}, ~{27'd0, half_n}, 1'b1));
             win_vld_q   <= 1'b1;
             us_q        <= $signed(us_double);
             cv_q        <= $signed(cv_double);
@@ -276,15 +369,19 @@ module rim_newton
 
   // MICRO-OPERATIONS
   // Every step is acc = (first ? 0 : acc) + a*b + c; the last step of a group writes
-  // bits [sh+31:sh] of the sum into its destination, sh = Q for a Newton update, else 0.
+  // bits [sh+31:sh] of the sum into its destination: sh = 0, or for a Newton update
+  // sh = QX and c = c_i * 2^QX + 2^(QX-1), the sums scaled by 2^(QX-Q_i):
+  // (2^(QX-Q)*G*S + 2^(QX-1)) >> QX = (G*S + 2^(Q-1)) >> Q.
+  // The pass leaves S0, T1 = sum (N-1-i)*r and T2 = sum (N-1-i)*(N-2-i)/2 * r; with
+  // u0 = 1 - N:  S1 = -(u0*S0 + 2*T1),  S2 = u0^2*S0 + (4*u0 + 4)*T1 + 8*T2.
   typedef enum logic [2:0] {
     A_SLOPE,    // K_c * 2^11
     A_US,
     A_C1,
     A_C2,
     A_S0,
-    A_S1,
-    A_S2
+    A_S1,       // T1, then -S1
+    A_S2        // T2, then S2
   } a_sel_e;
 
   typedef enum logic [3:0] {
@@ -298,17 +395,19 @@ module rim_newton
     B_U0DD,
     B_G00,
     B_G02,
-    B_G11,
+    B_G11N,     // -G11
     B_G20,
     B_G22
   } b_sel_e;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     C_ZERO,
     C_BIN,      // m_s * 2^24
     C_THETA,    // theta[t_c] * 2^16
     C_C0,
     C_C1X2,
+    C_T1X2,     // 2*T1
+    C_T2X8,     // 8*T2
     C_UPD0,     // c0 * 2^Q0 + 2^(Q0-1)
     C_UPD1,
     C_UPD2
@@ -320,7 +419,9 @@ module rim_newton
     D_C2,
     D_PHI,
     D_DPHI,
-    D_USQ
+    D_USQ,
+    D_S1,
+    D_S2
   } d_sel_e;
 
   typedef struct packed {
@@ -333,64 +434,62 @@ module rim_newton
     logic   last;
     logic   update;     // c += rounded Newton step
     logic   need_theta;
-    logic   need_s0;    // S0 final
-    logic   need_sums;  // S0, S1 and S2 final
+    logic   need_sums;  // S0, T1 and T2 final
     logic   arm;        // open the theta pass
     logic   loop;       // end of an iteration
   } uop_t;
 
-  localparam logic [3:0] PC_SETUP = 4'd4;
-  localparam logic [3:0] PC_FINAL = 4'd12;
+  localparam logic [4:0] PC_SETUP = 5'd4;
+  localparam logic [4:0] PC_FINAL = 5'd15;
 
-  logic [3:0] pc_q;
+  logic [4:0] pc_q;
   logic       run_q;
   logic [1:0] iter_q;
   uop_t       uop;
 
   always_comb begin
     uop = '{mul: 1'b1, a_sel: A_C2, b_sel: B_MINUS1, c_sel: C_ZERO, dest: D_C0, first: 1'b1,
-            last: 1'b1, update: 1'b0, need_theta: 1'b0, need_s0: 1'b0, need_sums: 1'b0,
-            arm: 1'b0, loop: 1'b0};
+            last: 1'b1, update: 1'b0, need_theta: 1'b0, need_sums: 1'b0, arm: 1'b0, loop: 1'b0};
     unique case (pc_q)
       // c1 = K_c * 2^11 * (2*(t_c - seg_start - ctr) - 1) + m_s * 2^24
-      4'd0: begin
+      5'd0: begin
         uop.a_sel = A_SLOPE;
         uop.b_sel = B_CV;
         uop.c_sel = C_BIN;
         uop.dest  = D_C1;
       end
-      4'd1: begin
+      5'd1: begin
         uop.a_sel = A_US;
         uop.b_sel = B_US;
         uop.dest  = D_USQ;
       end
       // c0 = theta[t_c] * 2^16 - c1 - c2
-      4'd2: begin
+      5'd2: begin
         uop.a_sel      = A_C1;
         uop.b_sel      = B_MINUS1;
         uop.c_sel      = C_THETA;
         uop.last       = 1'b0;
         uop.need_theta = 1'b1;
       end
-      4'd3: begin
+      5'd3: begin
         uop.a_sel = A_C2;
         uop.b_sel = B_MINUS1;
         uop.first = 1'b0;
       end
       // phase and step at u = 1 - N
-      4'd4: begin
+      5'd4: begin
         uop.a_sel = A_C2;
         uop.b_sel = B_U0DD;
         uop.c_sel = C_C1X2;
         uop.dest  = D_DPHI;
       end
-      4'd5: begin
+      5'd5: begin
         uop.a_sel = A_C1;
         uop.b_sel = B_U0;
         uop.dest  = D_PHI;
         uop.last  = 1'b0;
       end
-      4'd6: begin
+      5'd6: begin
         uop.a_sel = A_C2;
         uop.b_sel = B_U0SQ;
         uop.c_sel = C_C0;
@@ -398,32 +497,51 @@ module rim_newton
         uop.first = 1'b0;
         uop.arm   = 1'b1;
       end
-      // Newton updates; c0 last, since only one later step reads it
-      4'd7: begin
+      // S2 and -S1 from the pass sums
+      5'd7: begin
         uop.a_sel     = A_S0;
-        uop.b_sel     = B_G20;
-        uop.c_sel     = C_UPD2;
-        uop.dest      = D_C2;
+        uop.b_sel     = B_U0SQ;
+        uop.c_sel     = C_T2X8;
+        uop.dest      = D_S2;
         uop.last      = 1'b0;
-        uop.update    = 1'b1;
-        uop.need_s0   = 1'b1;
-      end
-      4'd8: begin
-        uop.a_sel     = A_S2;
-        uop.b_sel     = B_G22;
-        uop.dest      = D_C2;
-        uop.first     = 1'b0;
-        uop.update    = 1'b1;
         uop.need_sums = 1'b1;
       end
-      4'd9: begin
+      5'd8: begin
+        uop.a_sel = A_S1;
+        uop.b_sel = B_U0DD;
+        uop.dest  = D_S2;
+        uop.first = 1'b0;
+      end
+      5'd9: begin
+        uop.a_sel = A_S0;
+        uop.b_sel = B_U0;
+        uop.c_sel = C_T1X2;
+        uop.dest  = D_S1;
+      end
+      // Newton updates; c0 last, since only one later step reads it
+      5'd10: begin
+        uop.a_sel  = A_S0;
+        uop.b_sel  = B_G20;
+        uop.c_sel  = C_UPD2;
+        uop.dest   = D_C2;
+        uop.last   = 1'b0;
+        uop.update = 1'b1;
+      end
+      5'd11: begin
+        uop.a_sel  = A_S2;
+        uop.b_sel  = B_G22;
+        uop.dest   = D_C2;
+        uop.first  = 1'b0;
+        uop.update = 1'b1;
+      end
+      5'd12: begin
         uop.a_sel  = A_S1;
-        uop.b_sel  = B_G11;
+        uop.b_sel  = B_G11N;
         uop.c_sel  = C_UPD1;
         uop.dest   = D_C1;
         uop.update = 1'b1;
       end
-      4'd10: begin
+      5'd13: begin
         uop.a_sel  = A_S0;
         uop.b_sel  = B_G00;
         uop.c_sel  = C_UPD0;
@@ -431,7 +549,7 @@ module rim_newton
         uop.last   = 1'b0;
         uop.update = 1'b1;
       end
-      4'd11: begin
+      5'd14: begin
         uop.a_sel  = A_S2;
         uop.b_sel  = B_G02;
         uop.dest   = D_C0;
@@ -440,19 +558,19 @@ module rim_newton
         uop.loop   = 1'b1;
       end
       // NCO start values at u_s
-      4'd12: begin
+      5'd15: begin
         uop.a_sel = A_C2;
         uop.b_sel = B_USDD;
         uop.c_sel = C_C1X2;
         uop.dest  = D_DPHI;
       end
-      4'd13: begin
+      5'd16: begin
         uop.a_sel = A_C1;
         uop.b_sel = B_US;
         uop.dest  = D_PHI;
         uop.last  = 1'b0;
       end
-      4'd14: begin
+      5'd17: begin
         uop.a_sel = A_C2;
         uop.b_sel = B_USQ;
         uop.c_sel = C_C0;
@@ -467,12 +585,12 @@ module rim_newton
 
   // SCOREBOARD
   // pend_q[d] is set while a group that writes destination d is in flight.
-  logic [5:0] pend_q;
-  logic [5:0] pend_set;
-  logic [5:0] pend_clr;
-  logic       s0_ready;
+  logic [7:0] pend_q;
+  logic [7:0] pend_set;
+  logic [7:0] pend_clr;
   logic       sums_ready;
   logic       src_busy;
+  logic       m1_lo_q;     // the multiplier takes the low half of m1_a_q this cycle
   logic       issue;
   logic       finish;
 
@@ -481,27 +599,27 @@ module rim_newton
     unique case (uop.a_sel)
       A_C1:    src_busy = src_busy | pend_q[D_C1];
       A_C2:    src_busy = src_busy | pend_q[D_C2];
+      A_S1:    src_busy = src_busy | pend_q[D_S1];
+      A_S2:    src_busy = src_busy | pend_q[D_S2];
       default: src_busy = src_busy;
     endcase
     if (uop.b_sel == B_USQ) begin
       src_busy = src_busy | pend_q[D_USQ];
     end
     unique case (uop.c_sel)
-      C_C0, C_UPD0: src_busy = src_busy | pend_q[D_C0];
+      C_C0, C_UPD0:   src_busy = src_busy | pend_q[D_C0];
       C_C1X2, C_UPD1: src_busy = src_busy | pend_q[D_C1];
-      C_UPD2:  src_busy = src_busy | pend_q[D_C2];
-      default: src_busy = src_busy;
+      C_UPD2:         src_busy = src_busy | pend_q[D_C2];
+      default:        src_busy = src_busy;
     endcase
     if (uop.need_theta && !theta_c_got_q) begin
-      src_busy = 1'b1;
-    end
-    if (uop.need_s0 && !s0_ready) begin
       src_busy = 1'b1;
     end
     if (uop.need_sums && !sums_ready) begin
       src_busy = 1'b1;
     end
-    issue    = run_q && !start && uop.mul && !src_busy;
+    // one step every two cycles: the multiplier holds m1 for both halves
+    issue    = run_q && !start && uop.mul && !src_busy && !m1_lo_q;
     finish   = run_q && !start && !uop.mul && !pend_q[D_PHI] && !pend_q[D_DPHI];
     pend_set = '0;
     if (issue) begin
@@ -510,43 +628,49 @@ module rim_newton
   end
 
   // OPERAND SELECTION
-  logic signed [31:0] s0_ext;
-  logic signed [31:0] s1_ext;
-  logic signed [31:0] s2_ext;
   logic signed [20:0] s0_q;
   logic signed [24:0] s1_q;
   logic signed [29:0] s2_q;
   logic [31:0]        op_a;
+  logic [2:0]         op_a_sh;
   logic [17:0]        op_b;
 
   always_comb begin
-    s0_ext = 32'(s0_q);
-    s1_ext = 32'(s1_q);
-    s2_ext = 32'(s2_q);
-    op_a   = '0;
+    op_a = '0;
     unique case (uop.a_sel)
       A_SLOPE: op_a = {{5{slope_q[15]}}, slope_q, 11'd0};
       A_US:    op_a = 32'(us_q);
       A_C1:    op_a = c1_q;
       A_C2:    op_a = c2_q;
-      A_S0:    op_a = s0_ext;
-      A_S1:    op_a = s1_ext;
-      A_S2:    op_a = s2_ext;
+      A_S0:    op_a = 32'(s0_q);
+      A_S1:    op_a = 32'(s1_q);
+      A_S2:    op_a = 32'(s2_q);
       default: op_a = '0;
     endcase
+    // a Newton update scales its sums by 2^(QX - Q), so that every update of one
+    // coefficient rounds and extracts at the same bit
+    op_a_sh = '0;
+    if (uop.update) begin
+      unique case (uop.dest)
+        D_C0:    op_a_sh = sh0;
+        D_C1:    op_a_sh = sh1;
+        default: op_a_sh = sh2;
+      endcase
+    end
+    op_a = op_a << op_a_sh;
     op_b = '0;
     unique case (uop.b_sel)
       B_MINUS1: op_b = '1;
       B_CV:     op_b = 18'(cv_q);
       B_US:     op_b = 18'(us_q);
       B_USQ:    op_b = {1'b0, usq_q};
-      B_USDD:   op_b = 18'($signed({us_q, 2'b00})) + 18'd4;
+      B_USDD:   op_b = 18'(add_rc(32'($signed({us_q, 2'b00})), 32'd4, 1'b0));
       B_U0:     op_b = u_first;
       B_U0SQ:   op_b = u_first_sq;
       B_U0DD:   op_b = u_first_dd;
       B_G00:    op_b = g00;
       B_G02:    op_b = g02;
-      B_G11:    op_b = g11;
+      B_G11N:   op_b = g11_neg;
       B_G20:    op_b = g20;
       B_G22:    op_b = g22;
       default:  op_b = '0;
@@ -554,10 +678,13 @@ module rim_newton
   end
 
   // SHARED MULTIPLIER
-  // Operand register, four partial products of the 32x18 product, the 48-bit sum with
-  // the addend, then the write-back of the last step of a group.
-  logic               m1_vld_q;
-  logic [31:0]        m1_a_q;
+  // Operand register, then a 17 x 18 product a cycle: the low half of a (unsigned),
+  // then the high half (signed), added at 2^0 and 2^16 into the accumulator, which
+  // keeps bits up to NEWTON_QX + 31, the highest that a step writes.
+  // The addend goes in with the low half; the high half ends the step.
+  logic               m1_hi_q;
+  logic [16:0]        m1_a_q;      // the half of a that the multiplier takes
+  logic [15:0]        m1_a_hi_q;
   logic [17:0]        m1_b_q;
   c_sel_e             m1_c_sel_q;
   d_sel_e             m1_dest_q;
@@ -566,10 +693,8 @@ module rim_newton
   logic               m1_update_q;
 
   logic               m2_vld_q;
-  logic signed [25:0] m2_ll_q;     // a[15:0] * b[8:0], both unsigned
-  logic signed [25:0] m2_lh_q;     // a[15:0] * b[17:9]
-  logic signed [25:0] m2_hl_q;     // a[31:16] * b[8:0]
-  logic [22:0]        m2_hh_q;     // a[31:16] * b[17:9], bits 22..0 suffice below 2^48
+  logic               m2_hi_q;
+  logic [34:0]        m2_p_q;
   c_sel_e             m2_c_sel_q;
   d_sel_e             m2_dest_q;
   logic               m2_first_q;
@@ -580,24 +705,16 @@ module rim_newton
   d_sel_e             m3_dest_q;
   logic               m3_last_q;
   logic               m3_update_q;
-  logic [47:0]        acc_q;
+  localparam int unsigned AW = NEWTON_QX + 32;
 
-  logic signed [25:0] prod_ll;
-  logic signed [25:0] prod_lh;
-  logic signed [25:0] prod_hl;
-  logic [22:0]        prod_hh;
-
-  always_comb begin
-    prod_ll = $signed({1'b0, m1_a_q[15:0]}) * $signed({1'b0, m1_b_q[8:0]});
-    prod_lh = $signed({1'b0, m1_a_q[15:0]}) * $signed(m1_b_q[17:9]);
-    prod_hl = $signed(m1_a_q[31:16]) * $signed({1'b0, m1_b_q[8:0]});
-    prod_hh = 23'($signed(m1_a_q[31:16]) * $signed(m1_b_q[17:9]));
-  end
+  logic [AW-1:0]      acc_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m1_vld_q    <= 1'b0;
+      m1_lo_q     <= 1'b0;
+      m1_hi_q     <= 1'b0;
       m1_a_q      <= '0;
+      m1_a_hi_q   <= '0;
       m1_b_q      <= '0;
       m1_c_sel_q  <= C_ZERO;
       m1_dest_q   <= D_C0;
@@ -605,10 +722,8 @@ module rim_newton
       m1_last_q   <= 1'b0;
       m1_update_q <= 1'b0;
       m2_vld_q    <= 1'b0;
-      m2_ll_q     <= '0;
-      m2_lh_q     <= '0;
-      m2_hl_q     <= '0;
-      m2_hh_q     <= '0;
+      m2_hi_q     <= 1'b0;
+      m2_p_q      <= '0;
       m2_c_sel_q  <= C_ZERO;
       m2_dest_q   <= D_C0;
       m2_first_q  <= 1'b0;
@@ -619,30 +734,31 @@ module rim_newton
       m3_last_q   <= 1'b0;
       m3_update_q <= 1'b0;
     end else begin
-      m1_vld_q <= issue;
+      m1_lo_q <= issue;
+      m1_hi_q <= m1_lo_q && !start;
       if (issue) begin
-        m1_a_q      <= op_a;
+        m1_a_q      <= {1'b0, op_a[15:0]};
+        m1_a_hi_q   <= op_a[31:16];
         m1_b_q      <= op_b;
         m1_c_sel_q  <= uop.c_sel;
         m1_dest_q   <= uop.dest;
         m1_first_q  <= uop.first;
         m1_last_q   <= uop.last;
         m1_update_q <= uop.update;
+      end else if (m1_lo_q) begin
+        m1_a_q <= {m1_a_hi_q[15], m1_a_hi_q};
       end
-      m2_vld_q <= m1_vld_q && !start;
-      if (m1_vld_q) begin
-        m2_ll_q     <= prod_ll;
-        m2_lh_q     <= prod_lh;
-        m2_hl_q     <= prod_hl;
-        m2_hh_q     <= prod_hh;
-        m2_c_sel_q  <= m1_c_sel_q;
-        m2_dest_q   <= m1_dest_q;
-        m2_first_q  <= m1_first_q;
-        m2_last_q   <= m1_last_q;
-        m2_update_q <= m1_update_q;
-      end
-      m3_vld_q <= m2_vld_q && !start;
-      if (m2_vld_q) begin
+      // m1 holds between steps, so m2 needs no enable
+      m2_vld_q    <= (m1_lo_q || m1_hi_q) && !start;
+      m2_hi_q     <= m1_hi_q;
+      m2_p_q      <= mul_booth(m1_a_q, m1_b_q);
+      m2_c_sel_q  <= m1_c_sel_q;
+      m2_dest_q   <= m1_dest_q;
+      m2_first_q  <= m1_first_q;
+      m2_last_q   <= m1_last_q;
+      m2_update_q <= m1_update_q;
+      m3_vld_q    <= m2_vld_q && m2_hi_q && !start;
+      if (m2_vld_q && m2_hi_q) begin
         m3_dest_q   <= m2_dest_q;
         m3_last_q   <= m2_last_q;
         m3_update_q <= m2_update_q;
@@ -653,56 +769,46 @@ module rim_newton
   // ACCUMULATOR AND WRITE-BACK
   // The addend is read when its step reaches the accumulator; the scoreboard has
   // already held the step until no group in flight writes that register.
-  logic [31:0] upd_src;
-  logic [4:0]  upd_shift;
-  logic [47:0] addend;
-  logic [47:0] acc_base;
-  logic [47:0] acc_next;
+  logic [AW-1:0] addend;
+  logic [AW-1:0] acc_base;
+  logic [AW-1:0] acc_prod;
+  logic [AW-1:0] acc_add;
+  logic [AW-2:0] acc_maj;
+  logic [AW-1:0] acc_next;
   logic        set_vld;     // last step of a group that sets its destination
   logic [31:0] set_value;
   logic        upd_vld;     // last step of a Newton update, one cycle later
-  logic [4:0]  upd_shift_wb;
   logic [31:0] upd_value;
 
   always_comb begin
-    upd_src   = c2_q;
-    upd_shift = q2;
-    unique case (m2_c_sel_q)
-      C_UPD0: begin
-        upd_src   = c0_q;
-        upd_shift = q0;
-      end
-      C_UPD1: begin
-        upd_src   = c1_q;
-        upd_shift = q1;
-      end
-      default: begin
-        upd_src   = c2_q;
-        upd_shift = q2;
-      end
-    endcase
     addend = '0;
     unique case (m2_c_sel_q)
-      C_BIN:   addend = {16'd0, bin_q[6], bin_q, 24'd0};
-      C_THETA: addend = {16'd0, theta_c_q, 16'd0};
-      C_C0:    addend = {16'd0, c0_q};
-      C_C1X2:  addend = {16'd0, c1_q[30:0], 1'b0};
-      C_UPD0, C_UPD1, C_UPD2: addend = ({16'd0, upd_src} << upd_shift) | (48'd1 << (upd_shift - 5'd1));
+      C_BIN:   addend = AW'({bin_q[6], bin_q, 24'd0});
+      C_THETA: addend = AW'({theta_c_q, 16'd0});
+      C_C0:    addend = AW'(c0_q);
+      C_C1X2:  addend = AW'({c1_q[30:0], 1'b0});
+      C_T1X2:  addend = AW'({s1_q, 1'b0});
+      C_T2X8:  addend = AW'({s2_q, 3'd0});
+      C_UPD0:  addend = AW'({c0_q, 1'b1, (NEWTON_QX0-1)'(0)});
+      C_UPD1:  addend = AW'({c1_q, 1'b1, (NEWTON_QX-1)'(0)});
+      C_UPD2:  addend = AW'({c2_q, 1'b1, (NEWTON_QX-1)'(0)});
       default: addend = '0;
     endcase
-    acc_base = m2_first_q ? 48'd0 : acc_q;
-    acc_next = acc_base + {{22{m2_ll_q[25]}}, m2_ll_q} + {{13{m2_lh_q[25]}}, m2_lh_q, 9'd0}
-             + {{6{m2_hl_q[25]}}, m2_hl_q, 16'd0} + {m2_hh_q, 25'd0} + addend;
-    set_vld   = m2_vld_q && m2_last_q && !m2_update_q;
+    if (m2_hi_q) begin
+      acc_base = acc_q;
+      acc_prod = {m2_p_q[AW-17:0], 16'd0};
+    end else begin
+      acc_base = m2_first_q ? '0 : acc_q;
+      acc_prod = AW'($signed(m2_p_q));
+    end
+    acc_add   = m2_hi_q ? '0 : addend;
+    acc_maj   = (acc_base[AW-2:0] & acc_prod[AW-2:0]) | (acc_base[AW-2:0] & acc_add[AW-2:0])
+              | (acc_prod[AW-2:0] & acc_add[AW-2:0]);
+    acc_next  = (acc_base ^ acc_prod ^ acc_add) + {acc_maj, 1'b0};
+    set_vld   = m2_vld_q && m2_hi_q && m2_last_q && !m2_update_q;
     set_value = acc_next[31:0];
-    upd_shift_wb = q2;
-    unique case (m3_dest_q)
-      D_C0:    upd_shift_wb = q0;
-      D_C1:    upd_shift_wb = q1;
-      default: upd_shift_wb = q2;
-    endcase
     upd_vld   = m3_vld_q && m3_last_q && m3_update_q;
-    upd_value = acc_q[{1'b0, upd_shift_wb} +: 32];
+    upd_value = (m3_dest_q == D_C0) ? acc_q[NEWTON_QX0+31:NEWTON_QX0] : acc_q[NEWTON_QX+31:NEWTON_QX];
     pend_clr  = '0;
     if (set_vld) begin
       pend_clr[m2_dest_q] = 1'b1;
@@ -713,36 +819,21 @@ module rim_newton
   end
 
   // THETA PASS
+  // Three running sums, each adding the previous value of the one before it.
   logic               pass_q;      // the pass is open
   logic [5:0]         pass_cnt_q;
-  logic signed [5:0]  pass_u_q;
-  logic [9:0]         pass_usq_q;
   logic               th_take;
   logic [15:0]        th_r;
-  logic [9:0]         usq_step;
-
   logic               ra_vld_q;
   logic               ra_first_q;
   logic signed [15:0] ra_r_q;
-  logic signed [5:0]  ra_u_q;
-  logic [9:0]         ra_usq_q;
-
-  logic               rb_vld_q;
-  logic               rb_first_q;
-  logic signed [21:0] rb_ur_q;
-  logic signed [25:0] rb_usqr_q;
-
-  logic signed [21:0] ur_prod;
-  logic signed [25:0] usqr_prod;
 
   always_comb begin
     th_take    = th_vld && th_rdy;
-    th_r       = th_dat - phi_q[31:16] - {15'd0, (phi_q[15:0] > 16'h8000)};
-    usq_step   = pass_usq_q + 10'($signed({pass_u_q, 2'b00})) + 10'd4;
-    ur_prod    = ra_u_q * ra_r_q;
-    usqr_prod  = $signed({1'b0, ra_usq_q}) * ra_r_q;
-    s0_ready   = !pass_q && !ra_vld_q;
-    sums_ready = !pass_q && !ra_vld_q && !rb_vld_q;
+    // r = theta - phi_hi - (phi_lo > 2^15), the rounding of (theta*2^16 - phi + 2^15) >> 16
+    th_r       = 16'(add_rc({16'd0, th_dat}, {16'd0, ~phi_q[31:16]},
+                            !(phi_q[15] && (phi_q[14:0] != 15'd0))));
+    sums_ready = !pass_q && !ra_vld_q;
   end
 
   assign th_rdy = pass_q && !pend_q[D_PHI] && !pend_q[D_DPHI];
@@ -751,32 +842,17 @@ module rim_newton
     if (!rst_n) begin
       pass_q     <= 1'b0;
       pass_cnt_q <= '0;
-      pass_u_q   <= '0;
-      pass_usq_q <= '0;
       ra_vld_q   <= 1'b0;
       ra_first_q <= 1'b0;
       ra_r_q     <= '0;
-      ra_u_q     <= '0;
-      ra_usq_q   <= '0;
-      rb_vld_q   <= 1'b0;
-      rb_first_q <= 1'b0;
-      rb_ur_q    <= '0;
-      rb_usqr_q  <= '0;
-      s0_q       <= '0;
-      s1_q       <= '0;
-      s2_q       <= '0;
     end else begin
       if (start) begin
         pass_q <= 1'b0;
       end else if (issue && uop.arm) begin
         pass_q     <= 1'b1;
         pass_cnt_q <= '0;
-        pass_u_q   <= u_first[5:0];
-        pass_usq_q <= u_first_sq[9:0];
       end else if (th_take) begin
         pass_cnt_q <= pass_cnt_q + 6'd1;
-        pass_u_q   <= pass_u_q + 6'sd2;
-        pass_usq_q <= usq_step;
         if (pass_cnt_q == {half_n, 1'b0} - 6'd1) begin
           pass_q <= 1'b0;
         end
@@ -787,23 +863,6 @@ module rim_newton
       if (th_take) begin
         ra_first_q <= (pass_cnt_q == 6'd0);
         ra_r_q     <= $signed(th_r);
-        ra_u_q     <= pass_u_q;
-        ra_usq_q   <= pass_usq_q;
-      end
-
-      // weighted residuals
-      rb_vld_q <= ra_vld_q && !start;
-      if (ra_vld_q) begin
-        rb_first_q <= ra_first_q;
-        rb_ur_q    <= ur_prod;
-        rb_usqr_q  <= usqr_prod;
-        s0_q       <= (ra_first_q ? 21'sd0 : s0_q) + 21'(ra_r_q);
-      end
-
-      // sums
-      if (rb_vld_q) begin
-        s1_q <= (rb_first_q ? 25'sd0 : s1_q) + 25'(rb_ur_q);
-        s2_q <= (rb_first_q ? 30'sd0 : s2_q) + 30'(rb_usqr_q);
       end
     end
   end
@@ -822,6 +881,9 @@ module rim_newton
       phi_q         <= '0;
       dphi_q        <= '0;
       usq_q         <= '0;
+      s0_q          <= '0;
+      s1_q          <= '0;
+      s2_q          <= '0;
       theta_c_q     <= '0;
       theta_c_got_q <= 1'b0;
       fin_vld_q     <= 1'b0;
@@ -830,6 +892,8 @@ module rim_newton
       if (start) begin
         assert (seg_len >= 10'(L_MIN) && seg_len <= 10'(SEG_LEN))
           else $error("rim_newton: segment length %0d outside %0d..%0d", seg_len, L_MIN, SEG_LEN);
+        assert (qx_fits())
+          else $error("rim_newton: NEWTON_QX0 or NEWTON_QX below a NEWTON_Q constant");
         run_q         <= 1'b0;
         pend_q        <= '0;
         theta_c_got_q <= 1'b0;
@@ -845,7 +909,7 @@ module rim_newton
             iter_q <= iter_q + 2'd1;
             pc_q   <= (iter_q == 2'd2) ? PC_FINAL : PC_SETUP;
           end else begin
-            pc_q <= pc_q + 4'd1;
+            pc_q <= pc_q + 5'd1;
           end
         end
         if (finish) begin
@@ -861,6 +925,8 @@ module rim_newton
 
         assert (!th_vld || th_rdy)
           else $error("rim_newton: theta while th_rdy is low");
+        assert (win_state_q != WS_DIV || div_step_q == 4'd0 || div_diff[20] || !div_diff[19])
+          else $error("rim_newton: division remainder out of range");
 
         if (m2_vld_q) begin
           acc_q <= acc_next;
@@ -886,12 +952,27 @@ module rim_newton
         if (set_vld && m2_dest_q == D_PHI) begin
           phi_q <= set_value;
         end else if (th_take) begin
-          phi_q <= phi_q + dphi_q;
+          phi_q <= add_rc(phi_q, dphi_q, 1'b0);
         end
         if (set_vld && m2_dest_q == D_DPHI) begin
           dphi_q <= set_value;
         end else if (th_take) begin
-          dphi_q <= dphi_q + {c2_q[28:0], 3'd0};
+          dphi_q <= add_rc(dphi_q, {c2_q[28:0], 3'd0}, 1'b0);
+        end
+
+        // running sums of the pass, then -S1 and S2 from the multiplier
+        if (ra_vld_q && ra_first_q) begin
+          s0_q <= 21'(ra_r_q);
+          s1_q <= '0;
+          s2_q <= '0;
+        end else if (ra_vld_q) begin
+          s0_q <= 21'(add_rc(32'(s0_q), 32'(ra_r_q), 1'b0));
+          s1_q <= 25'(add_rc(32'(s1_q), 32'(s0_q), 1'b0));
+          s2_q <= 30'(add_rc(32'(s2_q), 32'(s1_q), 1'b0));
+        end else if (set_vld && m2_dest_q == D_S1) begin
+          s1_q <= set_value[24:0];
+        end else if (set_vld && m2_dest_q == D_S2) begin
+          s2_q <= set_value[29:0];
         end
       end
     end

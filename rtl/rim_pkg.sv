@@ -117,9 +117,11 @@ package rim_pkg;
   };
 
   // CMAC (rim_cmac)
-  localparam int unsigned CMAC_LAT   = 4;   // op_vld to res_vld: input, half products, sums, result
-  localparam int unsigned CMAC_ACC_W = 41;  // 128 products of at most 2^31 per component, signed
-  localparam int unsigned CMAC_AMP_W = 18;  // specification, Synthesis and fit
+  localparam int unsigned CMAC_LAT   = 4;   // op_vld to res_vld: input, products, sums, result
+  localparam int unsigned CMAC_ACC_W = 38;  // 128 products below 2^30 per component, signed
+  localparam int unsigned CMAC_AMP_W = 17;  // |a| <= 46,344 for s in the CORDIC range (specification: 18 bits)
+  localparam logic [15:0] CMAC_S_MAX     = 16'd16387;  // largest |s_re|, |s_im| of the CORDIC rotation, all phases
+  localparam logic [15:0] CMAC_S_SUM_MAX = 16'd23172;  // largest |s_re + s_im|, |s_re - s_im|, all phases
 
   // STREAM UNITS (rim_rawport, rim_envdet, rim_seq, rim_sram_raw)
   // Stored samples must be at least SMP_GAP_MIN cycles apart; the strobe gives 5 and 6,
@@ -157,5 +159,12 @@ package rim_pkg;
   localparam int unsigned ENG_S_DEPTH       = 3;  // s[n] words buffered, bank read to last use about 10 cycles
   localparam int unsigned ENG_BANK_GUARD    = 4;  // bank write to a read of the same address, covers rim_fft register depth
   localparam int unsigned ENG_NEWTON_PASSES = 3;  // specification, Newton iterations
+
+  // NEWTON (rim_newton)
+  // Bit at which the update of c0 (QX0) and of c1, c2 (QX) is rounded and extracted:
+  // the largest NEWTON_Q0, and the largest NEWTON_Q1, NEWTON_Q2; the sums scaled by
+  // 2^(QX - Q) still fit the 32-bit multiplier operand.
+  localparam int unsigned NEWTON_QX0 = 4;
+  localparam int unsigned NEWTON_QX  = 14;
 
 endpackage

@@ -1,4 +1,4 @@
-// Raw port of one channel pair: input and output registers, two envelope detectors, fill buffer, blanker, engine queue and an arbiter per raw macro; res_dat RAW_RD_LAT + 1 cycles after a drain request arrives (specification, Stream timing and Raw buffers).
+// Raw port of one channel pair: input and output registers, two envelope detectors with their shared floor and threshold arithmetic, fill buffer, blanker, engine queue and an arbiter per raw macro; res_dat RAW_RD_LAT + 1 cycles after a drain request arrives (specification, Stream timing, Raw buffers and Envelope detector).
 module rim_rawport
   import rim_pkg::*;
 (
@@ -100,14 +100,12 @@ module rim_rawport
   logic        first;
   logic        accept0;
   logic        store;
-  logic        store_set;
   logic        short_close;
 
   always_comb begin
     first       = (cnt_q == 9'd0);
     accept0     = !have_q || (since_q >= INTERVAL[11:0]);
     store       = smp_vld_q && (first ? accept0 : acc_q);
-    store_set   = first ? nset_q : set_q;
     short_close = !smp_vld_q && (cnt_q != 9'd0) && (gap_q == GAP_MAX[6:0]);
   end
 
@@ -149,43 +147,129 @@ module rim_rawport
   end
 
   // ENVELOPE DETECTORS
-  logic det1_vld;
+  // u_det1 takes its floor update one cycle after its decision, so that one
+  // floor update, one floor_eff and one multiplier serve both detectors.
+  logic        det1_vld;
+  logic        in_ge7;
+  logic        in_eq7;
+  logic [20:0] floor0;
+  logic [20:0] floor1;
+  logic [16:0] dec_avg0;
+  logic [16:0] dec_avg1;       // unused: u_det1 updates its floor from out_avg
+  logic [20:0] floor_upd;
+  logic [20:0] lvl0_q;
+  logic [20:0] lvl1_q;
 
-  rim_envdet u_det0 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .in_vld      (store),
-    .in_first    (first),
-    .in_ge7      (cnt_q >= DET_START[8:0]),
-    .in_eq7      (cnt_q == DET_START[8:0]),
-    .in_dat      (smp_dat_q[31:0]),
-    .thr_on      (thr_on_q),
-    .thr_off     (thr_off_q),
-    .floor_min   (floor_min_q),
-    .floor_shift (floor_shift_q),
-    .out_vld     (det_vld),
-    .out_burst   (det_burst[0]),
-    .out_avg     (det_avg[0])
+  always_comb begin
+    in_ge7 = (cnt_q >= DET_START[8:0]);
+    in_eq7 = (cnt_q == DET_START[8:0]);
+  end
+
+  rim_envdet #(
+    .LATE_FLOOR (1'b0)
+  ) u_det0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_vld    (store),
+    .in_first  (first),
+    .in_ge7    (in_ge7),
+    .in_eq7    (in_eq7),
+    .in_dat    (smp_dat_q[31:0]),
+    .floor     (floor0),
+    .dec_avg   (dec_avg0),
+    .floor_upd (floor_upd),
+    .lvl       (lvl0_q),
+    .out_vld   (det_vld),
+    .out_burst (det_burst[0]),
+    .out_avg   (det_avg[0])
   );
 
-  rim_envdet u_det1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .in_vld      (store),
-    .in_first    (first),
-    .in_ge7      (cnt_q >= DET_START[8:0]),
-    .in_eq7      (cnt_q == DET_START[8:0]),
-    .in_dat      (smp_dat_q[63:32]),
-    .thr_on      (thr_on_q),
-    .thr_off     (thr_off_q),
-    .floor_min   (floor_min_q),
-    .floor_shift (floor_shift_q),
-    .out_vld     (det1_vld),
-    .out_burst   (det_burst[1]),
-    .out_avg     (det_avg[1])
+  rim_envdet #(
+    .LATE_FLOOR (1'b1)
+  ) u_det1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_vld    (store),
+    .in_first  (first),
+    .in_ge7    (in_ge7),
+    .in_eq7    (in_eq7),
+    .in_dat    (smp_dat_q[63:32]),
+    .floor     (floor1),
+    .dec_avg   (dec_avg1),
+    .floor_upd (floor_upd),
+    .lvl       (lvl1_q),
+    .out_vld   (det1_vld),
+    .out_burst (det_burst[1]),
+    .out_avg   (det_avg[1])
   );
+
+  // FLOOR UPDATE
+  // u_det0 in its decision cycle D, u_det1 in D + 1 with the average it holds.
+  // The result stays in 0 .. FLOOR_MAX for inputs in range; the clip is kept as specified.
+  logic [16:0]        fu_avg;
+  logic [20:0]        fu_floor;
+  logic signed [22:0] fu_diff;
+  logic signed [22:0] fu_step;
+  logic signed [22:0] fu_sum;
+
+  always_comb begin
+    fu_avg   = det1_vld ? det_avg[1] : dec_avg0;
+    fu_floor = det1_vld ? floor1 : floor0;
+    fu_diff  = $signed({2'b00, fu_avg, 4'd0}) - $signed({2'b00, fu_floor});
+    fu_step  = fu_diff >>> floor_shift_q;
+    fu_sum   = $signed({2'b00, fu_floor}) + fu_step;
+    if (fu_sum < 23'sd0) begin
+      floor_upd = 21'd0;
+    end else if (fu_sum > $signed({2'b00, FLOOR_MAX})) begin
+      floor_upd = FLOOR_MAX;
+    end else begin
+      floor_upd = fu_sum[20:0];
+    end
+  end
+
+  // THRESHOLD LEVELS
+  // floor_eff, then floor_eff * THR of the detector's state plus the rounding
+  // of its compare, registered in turn. u_det0's floor is final after D, so
+  // its level is loaded at the end of D + 2; u_det1's floor is final after
+  // D + 1, its level is loaded at the end of D + 3. A sample SMP_GAP_MIN cycles
+  // after the last is decided in D + 4 or later.
+  logic        fe_sel;         // floor_eff of u_det1 in this cycle (D + 2)
+  logic        fe_sel_q;       // feff_q holds u_det1's floor_eff (D + 3)
+  logic [20:0] fe_floor;
+  logic [16:0] feff_q;
+  logic        mul_burst;
+  logic [7:0]  mul_thr;
+  logic [24:0] mul_p;
+  logic        det1_vld_q;
+
+  always_comb begin
+    fe_sel    = det1_vld_q;
+    fe_floor  = fe_sel ? floor1 : floor0;
+    mul_burst = fe_sel_q ? det_burst[1] : det_burst[0];
+    mul_thr   = mul_burst ? thr_off_q : thr_on_q;
+    mul_p     = ({8'd0, feff_q} * {17'd0, mul_thr}) + (mul_burst ? 25'd15 : 25'd16);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det1_vld_q <= 1'b0;
+      fe_sel_q   <= 1'b0;
+      feff_q     <= 17'd0;
+      lvl0_q     <= 21'd0;
+      lvl1_q     <= 21'd0;
+    end else begin
+      det1_vld_q <= det1_vld;
+      fe_sel_q   <= fe_sel;
+      feff_q     <= (fe_floor[20:4] > {1'b0, floor_min_q}) ? fe_floor[20:4] : {1'b0, floor_min_q};
+      if (fe_sel_q) begin
+        lvl1_q <= mul_p[24:4];
+      end else begin
+        lvl0_q <= mul_p[24:4];
+      end
+    end
+  end
 
   // FILL SKID
   // Every stored sample waits here until its fill buffer entry is free. The
@@ -193,8 +277,6 @@ module rim_rawport
   // for the merged detection of k + 7, so the skid is the ninth word.
   logic        skid_vld_q;
   logic [63:0] skid_dat_q;
-  logic [8:0]  skid_addr_q;
-  logic        skid_set_q;
   logic [2:0]  skid_slot_q;
   logic        skid_move;
   logic        skid_gclk;
@@ -212,13 +294,9 @@ module rim_rawport
   always_ff @(posedge skid_gclk or negedge rst_n) begin
     if (!rst_n) begin
       skid_dat_q  <= 64'd0;
-      skid_addr_q <= 9'd0;
-      skid_set_q  <= 1'b0;
       skid_slot_q <= 3'd0;
     end else begin
       skid_dat_q  <= smp_dat_q;
-      skid_addr_q <= cnt_q;
-      skid_set_q  <= store_set;
       skid_slot_q <= slot_q;
     end
   end
@@ -236,15 +314,17 @@ module rim_rawport
   end
 
   // FILL BUFFER
+  // Entries are written to their macro in sample order from sample 0, so the
+  // address of the oldest entry is a count of fill writes and the set is that
+  // of the open chirp; an accepted sample 0 finds the buffer empty.
   logic [63:0] ent_dat  [FILL_SLOTS];
-  logic [8:0]  ent_addr [FILL_SLOTS];
-  logic        ent_set  [FILL_SLOTS];
   logic [7:0]  ent_we;
   logic [7:0]  req_q;        // class final, waiting for its macro
   logic [7:0]  zero_q;
   logic [7:0]  req_vec;
   logic [7:0]  zero_vec;
   logic [2:0]  ptr_q;        // oldest requested entry
+  logic [8:0]  wadr_q;       // sample index of that entry
 
   always_comb begin
     for (int e = 0; e < FILL_SLOTS; e++) begin
@@ -255,8 +335,6 @@ module rim_rawport
   for (genvar e = 0; e < FILL_SLOTS; e++) begin : g_fill
     logic        ent_gclk;
     logic [63:0] dat_q;
-    logic [8:0]  addr_q;
-    logic        eset_q;
 
     rim_cg u_cg (
       .clk_i     (clk),
@@ -268,19 +346,13 @@ module rim_rawport
 
     always_ff @(posedge ent_gclk or negedge rst_n) begin
       if (!rst_n) begin
-        dat_q  <= 64'd0;
-        addr_q <= 9'd0;
-        eset_q <= 1'b0;
+        dat_q <= 64'd0;
       end else begin
-        dat_q  <= skid_dat_q;
-        addr_q <= skid_addr_q;
-        eset_q <= skid_set_q;
+        dat_q <= skid_dat_q;
       end
     end
 
-    assign ent_dat[e]  = dat_q;
-    assign ent_addr[e] = addr_q;
-    assign ent_set[e]  = eset_q;
+    assign ent_dat[e] = dat_q;
   end
 
   always_comb begin
@@ -296,9 +368,13 @@ module rim_rawport
 
   always_comb begin
     fill_want = req_vec[ptr_q];
-    fill_set  = ent_set[ptr_q];
-    fill_addr = ent_addr[ptr_q];
-    fill_wdat = zero_vec[ptr_q] ? 64'd0 : ent_dat[ptr_q];
+    fill_set  = set_q;
+    fill_addr = wadr_q;
+    // One-hot AND-OR select: fewer cells than a mux tree at this width.
+    fill_wdat = 64'd0;
+    for (int e = 0; e < FILL_SLOTS; e++) begin
+      fill_wdat = fill_wdat | (ent_dat[e] & {64{(ptr_q == e[2:0]) && !zero_vec[e]}});
+    end
     fill_take = fill_grant ? (8'd1 << ptr_q) : 8'd0;
   end
 
@@ -308,14 +384,17 @@ module rim_rawport
       req_q  <= 8'd0;
       zero_q <= 8'd0;
       ptr_q  <= 3'd0;
+      wadr_q <= 9'd0;
     end else begin
       full_q <= (full_q & ~fill_take) | ent_we;
       req_q  <= req_vec & ~fill_take;
       zero_q <= zero_vec;
       if (store && first) begin
-        ptr_q <= slot_q;
+        ptr_q  <= slot_q;
+        wadr_q <= 9'd0;
       end else if (fill_grant) begin
-        ptr_q <= ptr_q + 3'd1;
+        ptr_q  <= ptr_q + 3'd1;
+        wadr_q <= wadr_q + 9'd1;
       end
     end
   end
@@ -395,10 +474,17 @@ module rim_rawport
   end
 
   always_comb begin
-    head_we   = q_we[rptr_q];
-    head_set  = q_set[rptr_q];
-    head_addr = q_addr[rptr_q];
-    head_wdat = q_wdat[rptr_q];
+    // One-hot AND-OR select, as for the fill buffer.
+    head_we   = 1'b0;
+    head_set  = 1'b0;
+    head_addr = 9'd0;
+    head_wdat = 64'd0;
+    for (int e = 0; e < ENG_QUEUE; e++) begin
+      head_we   = head_we   | (q_we[e]   & (rptr_q == e[2:0]));
+      head_set  = head_set  | (q_set[e]  & (rptr_q == e[2:0]));
+      head_addr = head_addr | (q_addr[e] & {9{rptr_q == e[2:0]}});
+      head_wdat = head_wdat | (q_wdat[e] & {64{rptr_q == e[2:0]}});
+    end
     qcnt_d    = qcnt_q + {3'd0, eng_req_vld} - {3'd0, eng_grant};
   end
 
@@ -420,6 +506,8 @@ module rim_rawport
 
   // ARBITERS
   // Per macro: drain read, then fill write, then blanking write, then engine.
+  // The grants are one-hot, so address and data are AND-OR selected; both are
+  // zero in a cycle without access.
   logic [1:0]  drain_on;
   logic [1:0]  fill_on;
   logic [1:0]  blk_on;
@@ -437,22 +525,9 @@ module rim_rawport
       eng_on[s]   = (qcnt_q != 4'd0) && (head_set == s[0]) && !drain_on[s] && !fill_on[s] && !blk_on[s];
       mem_req[s]  = drain_on[s] || fill_on[s] || blk_on[s] || eng_on[s];
       mem_we[s]   = fill_on[s] || blk_on[s] || (eng_on[s] && head_we);
-      if (drain_on[s]) begin
-        mem_addr[s] = drn_addr_q;
-      end else if (fill_on[s]) begin
-        mem_addr[s] = fill_addr;
-      end else if (blk_on[s]) begin
-        mem_addr[s] = blk_addr_q;
-      end else begin
-        mem_addr[s] = head_addr;
-      end
-      if (fill_on[s]) begin
-        mem_wdat[s] = fill_wdat;
-      end else if (blk_on[s]) begin
-        mem_wdat[s] = 64'd0;
-      end else begin
-        mem_wdat[s] = head_wdat;
-      end
+      mem_addr[s] = (drn_addr_q & {9{drain_on[s]}}) | (fill_addr & {9{fill_on[s]}})
+                    | (blk_addr_q & {9{blk_on[s]}}) | (head_addr & {9{eng_on[s]}});
+      mem_wdat[s] = (fill_wdat & {64{fill_on[s]}}) | (head_wdat & {64{eng_on[s]}});
     end
     fill_grant = |fill_on;
     blk_grant  = |blk_on;
@@ -573,8 +648,8 @@ module rim_rawport
     else $error("rim_rawport: stored samples closer than SMP_GAP_MIN cycles");
 
   a_new_chirp_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    !(store && first) || (req_vec == 8'd0))
-    else $error("rim_rawport: fill requests pending at sample 0");
+    !(store && first) || ((req_vec == 8'd0) && (full_q == 8'd0) && !skid_vld_q))
+    else $error("rim_rawport: fill buffer not empty at sample 0");
 
   a_det_align: assert property (@(posedge clk) disable iff (!rst_n)
     det_vld == det1_vld)

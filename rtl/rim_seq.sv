@@ -85,8 +85,8 @@ module rim_seq
   logic              set_q;       // raw set of the open accepted chirp
   logic              nset_q;      // raw set of the next accepted chirp
   logic [2:0]        slot_q;      // valid samples since reset, mod 8
-  logic [TIME_W-1:0] s0_q;        // time of sample 0 of the open accepted chirp
-  logic [11:0]       age_q;       // cycles since that sample 0, saturating
+  logic [TIME_W-1:0] due_q;       // time of the first drain decision of the open accepted chirp
+  logic [11:0]       age_q;       // cycles since sample 0 of the open accepted chirp, saturating
   logic              first;
   logic              accept0;
   logic              new_chirp;   // sample 0 of an accepted chirp
@@ -117,7 +117,7 @@ module rim_seq
       set_q   <= 1'b0;
       nset_q  <= 1'b0;
       slot_q  <= 3'd0;
-      s0_q    <= '0;
+      due_q   <= '0;
       age_q   <= 12'd0;
     end else begin
       if (smp_vld_q) begin
@@ -140,7 +140,7 @@ module rim_seq
         have_q  <= 1'b1;
         set_q   <= nset_q;
         nset_q  <= !nset_q;
-        s0_q    <= time_q;
+        due_q   <= time_q + TIME_W'(DRAIN_START);
         age_q   <= 12'd1;
       end else begin
         if (since_q != INTERVAL[11:0]) begin
@@ -232,9 +232,10 @@ module rim_seq
     .gclk_o    (act_gclk)
   );
 
+  // Reset to zero: every accepted chirp loads it at its sample 0 before any use.
   always_ff @(posedge act_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      act_q <= CFG_RST;
+      act_q <= '0;
     end else begin
       act_q <= cfg;
     end
@@ -298,7 +299,6 @@ module rim_seq
   logic [8:0]       cand_start_q; // start = n_a - DET_START
   logic [8:0]       cand_ist_q;   // istart = n_a - INTF_ONSET, or start when n_a = DET_START
   logic [8:0]       cand_end_q;   // end = n_b
-  logic [3:0][16:0] peak_q;
   logic             cand_new_q;   // candidate started in the previous cycle
   logic [8:0]       cur;
   logic             mrg;
@@ -318,7 +318,8 @@ module rim_seq
   logic [8:0]       cstart_d;
   logic [8:0]       cist_d;
   logic [8:0]       cend_d;
-  logic [3:0][16:0] peak_d;
+  logic             pk_init;      // first sample of the candidate run
+  logic             pk_upd;       // later sample of the candidate run
   logic             cand_new;
   logic             later_close;
   logic             closed_end;
@@ -352,7 +353,8 @@ module rim_seq
     cstart_d    = cand_start_q;
     cist_d      = cand_ist_q;
     cend_d      = cand_end_q;
-    peak_d      = peak_q;
+    pk_init     = 1'b0;
+    pk_upd      = 1'b0;
     cand_new    = 1'b0;
     later_close = 1'b0;
     closed_end  = 1'b0;
@@ -366,7 +368,7 @@ module rim_seq
           // A burst already present when detection starts keeps its first samples.
           cist_d   = (cur == 9'(DET_START)) ? cur - 9'(DET_START) : cur - 9'(INTF_ONSET);
           rl_d     = 8'd0;
-          peak_d   = da_q;
+          pk_init  = 1'b1;
           cand_new = 1'b1;
         end else begin
           lat_d = 1'b1;
@@ -376,11 +378,7 @@ module rim_seq
           if (rl_q != 8'hFF) begin
             rl_d = rl_q + 8'd1;
           end
-          for (int c = 0; c < 4; c++) begin
-            if (da_q[c] > peak_q[c]) begin
-              peak_d[c] = da_q[c];
-            end
-          end
+          pk_upd = 1'b1;
         end
       end else if (fall) begin
         if (cst_base == C_OPEN) begin
@@ -435,7 +433,6 @@ module rim_seq
       cand_start_q <= 9'd0;
       cand_ist_q   <= 9'd0;
       cand_end_q   <= 9'd0;
-      peak_q       <= '0;
       cand_new_q   <= 1'b0;
     end else begin
       if (dv) begin
@@ -454,7 +451,6 @@ module rim_seq
       cand_start_q <= cstart_d;
       cand_ist_q   <= cist_d;
       cand_end_q   <= cend_d;
-      peak_q       <= peak_d;
       cand_new_q   <= cand_new;
     end
   end
@@ -547,29 +543,67 @@ module rim_seq
     end
   end
 
+  // REFERENCE CHANNEL
+  // The channel with the largest peak is the one that holds the largest avg
+  // of the run; on equal values the lowest index wins, within a sample and
+  // across samples. The largest avg of each sample is registered first.
+  logic [16:0] smax;
+  logic [1:0]  sref;
+  logic [16:0] m01;
+  logic [16:0] m23;
+  logic [1:0]  c01;
+  logic [1:0]  c23;
+  logic [16:0] smax_q;
+  logic [1:0]  sref_q;
+  logic        pk_init_q;
+  logic        pk_upd_q;
+  logic [16:0] pk_q;           // largest avg of the candidate run so far
+  logic [1:0]  ref_q;
+
+  always_comb begin
+    c01  = (da_q[1] > da_q[0]) ? 2'd1 : 2'd0;
+    m01  = (da_q[1] > da_q[0]) ? da_q[1] : da_q[0];
+    c23  = (da_q[3] > da_q[2]) ? 2'd3 : 2'd2;
+    m23  = (da_q[3] > da_q[2]) ? da_q[3] : da_q[2];
+    sref = (m23 > m01) ? c23 : c01;
+    smax = (m23 > m01) ? m23 : m01;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smax_q    <= 17'd0;
+      sref_q    <= 2'd0;
+      pk_init_q <= 1'b0;
+      pk_upd_q  <= 1'b0;
+      pk_q      <= 17'd0;
+      ref_q     <= 2'd0;
+    end else begin
+      smax_q    <= smax;
+      sref_q    <= sref;
+      pk_init_q <= pk_init;
+      pk_upd_q  <= pk_upd;
+      if (pk_init_q || (pk_upd_q && (smax_q > pk_q))) begin
+        pk_q  <= smax_q;
+        ref_q <= sref_q;
+      end else if (pk_upd_q && (smax_q == pk_q) && (sref_q < ref_q)) begin
+        ref_q <= sref_q;
+      end
+    end
+  end
+
   // CANDIDATE RANGES
   // Registered one cycle after the candidate registers, so the decision finds
   // them ready: iend = max(istart, end - INTF_TAIL), Li and the long blanking end.
   logic [8:0]  iend_q;
   logic [9:0]  li_q;
   logic [8:0]  long_end_q;
-  logic [1:0]  ref_q;
   logic [8:0]  iend;
   logic [9:0]  keep_end;
-  logic [1:0]  ref01;
-  logic [1:0]  ref23;
-  logic [16:0] pk01;
-  logic [16:0] pk23;
 
   always_comb begin
     iend     = ((cand_end_q >= 9'(INTF_TAIL)) && ((cand_end_q - 9'(INTF_TAIL)) > cand_ist_q))
                ? (cand_end_q - 9'(INTF_TAIL)) : cand_ist_q;
     keep_end = {1'b0, cand_start_q} + 10'(LONG_KEEP - 1);
-    // Reference channel: largest peak, lowest index on a tie.
-    ref01    = (peak_q[1] > peak_q[0]) ? 2'd1 : 2'd0;
-    pk01     = (peak_q[1] > peak_q[0]) ? peak_q[1] : peak_q[0];
-    ref23    = (peak_q[3] > peak_q[2]) ? 2'd3 : 2'd2;
-    pk23     = (peak_q[3] > peak_q[2]) ? peak_q[3] : peak_q[2];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -577,12 +611,10 @@ module rim_seq
       iend_q     <= 9'd0;
       li_q       <= 10'd0;
       long_end_q <= 9'd0;
-      ref_q      <= 2'd0;
     end else begin
       iend_q     <= iend;
       li_q       <= {1'b0, iend} - {1'b0, cand_ist_q} + 10'd1;
       long_end_q <= (keep_end < {1'b0, cand_end_q}) ? keep_end[8:0] : cand_end_q;
-      ref_q      <= (pk23 > pk01) ? ref23 : ref01;
     end
   end
 
@@ -706,29 +738,27 @@ module rim_seq
   // DRAIN DESCRIPTORS
   // Accepted chirps wait here from their close to their first drain read.
   logic [1:0]             dq_vld_q;
-  logic [1:0][TIME_W-1:0] dq_s0_q;
+  logic [1:0][TIME_W-1:0] dq_due_q;
   logic [1:0][1:0]        dq_rot_q;
   logic [1:0][8:0]        dq_last_q;
   logic [1:0]             dq_set_q;
   logic                   drain_go;
-  logic [TIME_W-1:0]      head_age;
 
   always_comb begin
-    head_age = time_q - dq_s0_q[0];
-    drain_go = dq_vld_q[0] && (head_age == TIME_W'(DRAIN_START));
+    drain_go = dq_vld_q[0] && (time_q == dq_due_q[0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dq_vld_q  <= 2'd0;
-      dq_s0_q   <= '0;
+      dq_due_q  <= '0;
       dq_rot_q  <= '0;
       dq_last_q <= '0;
       dq_set_q  <= 2'd0;
     end else begin
       if (drain_go) begin
         dq_vld_q[0]  <= dq_vld_q[1];
-        dq_s0_q[0]   <= dq_s0_q[1];
+        dq_due_q[0]  <= dq_due_q[1];
         dq_rot_q[0]  <= dq_rot_q[1];
         dq_last_q[0] <= dq_last_q[1];
         dq_set_q[0]  <= dq_set_q[1];
@@ -737,13 +767,13 @@ module rim_seq
       if (acc_close) begin
         if (!dq_vld_q[0] || (drain_go && !dq_vld_q[1])) begin
           dq_vld_q[0]  <= 1'b1;
-          dq_s0_q[0]   <= s0_q;
+          dq_due_q[0]  <= due_q;
           dq_rot_q[0]  <= rot_q;
           dq_last_q[0] <= full_close ? 9'd511 : (cnt_q - 9'd1);
           dq_set_q[0]  <= set_q;
         end else begin
           dq_vld_q[1]  <= 1'b1;
-          dq_s0_q[1]   <= s0_q;
+          dq_due_q[1]  <= due_q;
           dq_rot_q[1]  <= rot_q;
           dq_last_q[1] <= full_close ? 9'd511 : (cnt_q - 9'd1);
           dq_set_q[1]  <= set_q;
@@ -898,7 +928,7 @@ module rim_seq
     else $error("rim_seq: drain descriptor queue overflow");
 
   a_desc_late: assert property (@(posedge clk) disable iff (!rst_n)
-    !(acc_close && ((time_q - s0_q) >= TIME_W'(DRAIN_START))))
+    !(acc_close && ((time_q - due_q + TIME_W'(DRAIN_START)) >= TIME_W'(DRAIN_START))))
     else $error("rim_seq: chirp closed after its drain start");
 
   a_drain_overlap: assert property (@(posedge clk) disable iff (!rst_n)

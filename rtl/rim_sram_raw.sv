@@ -31,11 +31,12 @@ module rim_sram_raw
     end
   end
 
+  // Loaded in every cycle: the macro ignores them while MEN is low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       addr_q <= 9'd0;
       din_q  <= 64'd0;
-    end else if (req) begin
+    end else begin
       addr_q <= addr;
       din_q  <= wdat;
     end

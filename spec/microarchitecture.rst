@@ -18,7 +18,7 @@ Instance                        Module              Function
 ``rim``                         ``rim``             top: ports, reset synchronisers, pipelines
 ``u_rst_core``, ``u_rst_ring``  ``rim_rst_sync``    reset synchroniser per domain
 ``u_west``, ``u_east``          ``rim_rawport``     raw port of channels 0-1 and 2-3
-``u_west.u_raw_a``, ``u_raw_b``  ``rim_sram_raw``    wrapper of RM_IHPSG13_1P_512x64 (``u_mem``)
+``u_*.u_raw_a``, ``u_raw_b``    ``rim_sram_raw``    wrapper of RM_IHPSG13_1P_512x64 (``u_mem``)
 ``u_west.u_det0``, ``u_det1``   ``rim_envdet``      envelope detector per channel
 ``u_seq``                       ``rim_seq``         framing, strobe, drain, merge, jobs, counters
 ``u_eng``                       ``rim_eng``         engine sequencer
@@ -150,12 +150,14 @@ Signal              Dir  W             Meaning
 ==================  ===  ============  ========================================================
 ``in_vld``          in   1
 ``in_mode``         in   1             0: vectoring of (``in_x``, ``in_y``), 1: rotation by ``in_phase``
-``in_x``, ``in_y``  in   16 each
+``in_x``            in   16
+``in_y``            in   16
 ``in_phase``        in   16
 ``in_tag``          in   CORDIC_TAGW   carried to the output unchanged
 ``out_vld``         out  1
 ``out_theta``       out  16            vectoring result
-``out_x``, ``out_y``  out  16 each     rotation result
+``out_x``           out  16            rotation result, real
+``out_y``           out  16            rotation result, imaginary
 ``out_tag``         out  CORDIC_TAGW
 ==================  ===  ============  ========================================================
 
@@ -194,7 +196,8 @@ Signal              Dir  W       Meaning
 ``op_sub``          in   1       0: accumulate ``x * conj(s)`` into channel ``op_ch``;
                                  1: subtract, giving ``sat16(x - a[op_ch]*s)``
 ``op_ch``           in   2
-``op_x``, ``op_s``  in   32 each
+``op_x``            in   32
+``op_s``            in   32
 ``amp``             in   1       pulse: compute a[0..3] from the accumulators
 ``amp_done``        out  1       pulse: amplitudes ready
 ``res_vld``         out  1       subtraction result valid, ``CMAC_LAT`` cycles after ``op_vld``
@@ -338,8 +341,8 @@ merged, which is ``DET_LAT`` + 4 = 7 cycles after sample n + 7 leaves the input
 register, longer than the 5-cycle strobe gap to sample n + 8 that reuses the
 entry ``n & 7``. Each stored sample therefore passes through a one-word skid
 register and enters its fill buffer entry once that entry has been written to
-its macro. The skid and the threshold product of the detectors (floor_q, then
-floor_eff, then the product) require stored samples at least ``SMP_GAP_MIN`` = 4
+its macro. The skid and the detectors' shared floor and threshold arithmetic
+(rim_envdet, below) require stored samples at least ``SMP_GAP_MIN`` = 4
 cycles apart. On-strobe gaps are 5 and 6, so a sample one cycle off its strobe
 is still taken. Closer samples raise ``a_sample_gap`` in the raw port.
 
@@ -400,6 +403,11 @@ Signal              Dir  W      Meaning
 The raw macros hold whole words, so their bit masks are tied high. Clock
 gates (``rim_cg``) hold the skid, each fill buffer entry and each engine
 request queue entry, and are enabled only in the cycle the register is loaded.
+A fill buffer entry holds the sample word only: entries reach their macro in
+sample order from sample 0 and the buffer is empty at an accepted sample 0, so
+the write address is a count of fill writes and the set is that of the open
+chirp. The macro address and data registers of ``rim_sram_raw`` load in every
+cycle; the macro ignores them while ``A_MEN`` is low.
 
 rim_envdet
 ----------
@@ -414,19 +422,42 @@ Signal              Dir  W      Meaning
 ``in_ge7``          in   1      index >= 7
 ``in_eq7``          in   1      index = 7
 ``in_dat``          in   32     ``{Q, I}``
-``thr_on``,         in          configuration in force for the chirp
-``thr_off``,
-``floor_min``,
-``floor_shift``
+``floor``           out  21     ``floor_q``
+``dec_avg``         out  17     ``avg`` of the sample under decision (stage 3)
+``floor_upd``       in   21     floor update from the raw port, in the cycle it serves this
+                                detector
+``lvl``             in   21     threshold level of the current state, registered in the raw
+                                port
 ``out_vld``         out  1      ``DET_LAT`` = 3 cycles after ``in_vld``
 ``out_burst``       out  1      ``in_burst[n]``
 ``out_avg``         out  17     ``avg[n]``
 ==================  ===  =====  =============================================================
 
+Parameter ``LATE_FLOOR``: 0 for ``u_det0``, 1 for ``u_det1``.
+
 Stage 1 forms ``|I| + |Q|``, stage 2 the moving sum, stage 3 the decision and
-the floor. ``floor_eff`` and its product with the threshold of the current
-state are registered in turn, so the 17x8 product never meets the compare in
-one cycle.
+the floor register. The floor update, ``floor_eff`` and the 17x8 threshold
+product are shared by the two detectors of a raw port and sit in
+``rim_rawport``. The compare uses one level per state: ``16*avg > P`` is
+``avg >= (P + 16) >> 4`` and ``16*avg < P`` is ``avg < (P + 15) >> 4``, so
+``lvl = (floor_eff * THR + (burst ? 15 : 16)) >> 4`` with THR = THR_OFF in a
+burst, else THR_ON, and stage 3 compares ``avg >= lvl``. With D the decision
+cycle of a sample:
+
+=====  ======================================  ======================================
+Cycle  ``u_det0``                              ``u_det1``
+=====  ======================================  ======================================
+D      decision; floor update written          decision
+D + 1  ``floor_eff`` registered                floor update written (from ``out_avg``)
+D + 2  product registered in ``lvl0_q``        ``floor_eff`` registered
+D + 3  ``lvl0_q`` held                          product registered in ``lvl1_q``
+D + 4  next decision at the earliest           next decision at the earliest
+=====  ======================================  ======================================
+
+The product is registered before the compare, and ``floor_eff`` before the
+product. ``lvl0_q`` is loaded in every cycle but D + 3; the load at the end of
+D + 2 is the first from the floor written in D. ``lvl1_q`` is loaded only at
+the end of D + 3.
 
 rim_seq
 -------
@@ -451,8 +482,11 @@ accepted chirp was presented, so a commit must reach ``cfg`` before that cycle
 to apply to the chirp. The job slot takes the slope grid from the active set at
 T_r. The active set is replaced only at the next accepted sample 0, after T_r
 of every candidate of the chirp (assertion ``a_config_held``), so the grid is
-the one in force at the job's own sample 0. Counters are updated one cycle
-after their event.
+the one in force at the job's own sample 0. The active set resets to zero:
+every accepted chirp loads it at its sample 0 before any use. The reference
+channel is tracked as the largest ``avg`` of the candidate run, with the lowest
+channel on equal values, one cycle behind the merge. Counters are updated one
+cycle after their event.
 
 Fixed latencies
 ---------------

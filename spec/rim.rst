@@ -89,7 +89,7 @@ Rotation  Gaps from sample 0  Offsets ``OFF[0..3]``
 
 The offsets of samples 1 to 3 select the rotation whose three offsets all match.
 If none matches, or the chirp holds fewer than four samples, rotation 0 is
-used. The slot of sample *k* is
+used. The slot of sample *k* is::
 
     slot(k) = 23 * (k >> 2) + OFF[k & 3]
 
@@ -248,7 +248,7 @@ The deadline of a job is the cycle in which the drain read of its first sample
 is issued, ``D = S_N + slot(istart) + 7360 - DRAIN_LEAD`` (``DRAIN_LEAD`` is a
 constant of ``rim_pkg``). The sequencer reserves engine time with a worst-case
 figure ``W_MAX`` (``rim_pkg``; 3,650 cycles at four lanes, 5,700 at two). With ``T_r`` the
-ready cycle and ``R`` the end of the last reservation:
+ready cycle and ``R`` the end of the last reservation::
 
     T_s = max(T_r, R);  accept if no job is waiting and T_s + W_MAX <= D
 
@@ -348,11 +348,11 @@ Window
 The fit window has N = 32 samples if L >= 32, 24 if L >= 24, 16 if L >= 16,
 else 8 (L >= 8 for every job), so short single bursts are still removed
 (second review case 2; N chosen by the model study, Newton window study). The
-coarse start is ``t0 = start + ctr - m_s * 2^12 / K_c``; in integers
+coarse start is ``t0 = start + ctr - m_s * 2^12 / K_c``; in integers::
 
     q = sign(m_s*K_c) * ((2*|m_s|*4096 + |K_c|) div (2*|K_c|)),  0 if K_c = 0,
 
-clipped to -1024..1024, and the window centre
+clipped to -1024..1024, and the window centre::
 
     t_c = min(max(start + ctr - q, start + N/2), end - N/2 + 1)
 
@@ -427,7 +427,7 @@ CORDIC
 
 Internal X and Y are 20-bit signed, Z is 20-bit in units of 2\ :sup:`-20` turn
 (mod 2\ :sup:`20`). ``T[i] = round(atan(2^-i) / (2*pi) * 2^20)`` for
-i = 0..15. Sixteen iterations i = 0..15:
+i = 0..15. Sixteen iterations i = 0..15::
 
     X' = X - d*(Y >>> i),  Y' = Y + d*(X >>> i),  Z' = Z - d*T[i]
 
@@ -450,19 +450,19 @@ Blanked samples leave as zero in all four channels. Residuals saturate to
 Engine schedule
 ===============
 
-=================  =========================================  ==================
-Phase              Work                                       Cycles (4 lanes)
-=================  =========================================  ==================
-dechirp            L raw reads, 128 x 8 products, bank writes  256 + 10
-FFT                8 x 128 points, 7 stages, 2 butterflies     7 x 256 + 10
-peak, window       comparison tree, one division               ~30
-phase extraction   N raw reads, CORDIC vectoring               N + 25
-Newton x 3         N bank reads each, 5 products               3 x (N + 15)
-synthesis          L phases, CORDIC rotation, bank writes      L + 25
-fit                F x 4 channel products                      4F + 10
-subtraction        L x 4 products, 2L raw writes               4L + 15
-total (L = 128)                                                about 3,500
-=================  =========================================  ==================
+=================  ===========================================  ==================
+Phase              Work                                         Cycles (4 lanes)
+=================  ===========================================  ==================
+dechirp            L raw reads, 128 x 8 products, bank writes   256 + 10
+FFT                8 x 128 points, 7 stages, 2 butterflies      7 x 256 + 10
+peak, window       comparison tree, one division                ~30
+phase extraction   N raw reads, CORDIC vectoring                N + 25
+Newton x 3         N bank reads each, 5 products                3 x (N + 15)
+synthesis          L phases, CORDIC rotation, bank writes       L + 25
+fit                F x 4 channel products                       4F + 10
+subtraction        L x 4 products, 2L raw writes                4L + 15
+total (L = 128)                                                 about 3,400
+=================  ===========================================  ==================
 
 With two lanes the dechirp takes 512 and the FFT 7 x 512 cycles.
 

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """Amplitude fit and subtraction of the specification (Estimation) and the vectors of the rim_cmac bench."""
 
-import math
+import os
 import random
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cordic"))
+import cordic_ref  # noqa: E402  s[n] is a CORDIC rotation output (specification, Synthesis and fit)
+
 AMP_W = 18
+S_MAX = 16387      # largest |s_re|, |s_im| of the CORDIC rotation over all phases (rim_pkg CMAC_S_MAX)
+S_SUM_MAX = 23172  # largest |s_re + s_im|, |s_re - s_im| (rim_pkg CMAC_S_SUM_MAX)
 
 
 def signed(value, bits):
@@ -46,11 +51,26 @@ def pack(value):
 
 
 def phasor(phase):
-    return cint(round(16384 * math.cos(2 * math.pi * phase)), round(16384 * math.sin(2 * math.pi * phase)))
+    """s for a phase in turns, as the CORDIC gives it for the 16-bit phase."""
+    return cordic_ref.rotation(round(phase * 65536) & 0xFFFF)
 
 
 def rand_c(rng, scale=32768):
     return cint(rng.randint(-scale, scale - 1), rng.randint(-scale, scale - 1))
+
+
+def rand_s(rng):
+    return cordic_ref.rotation(rng.randint(0, 0xFFFF))
+
+
+def in_range(s):
+    sr, si = s
+    return max(abs(sr), abs(si)) <= S_MAX and max(abs(sr + si), abs(sr - si)) <= S_SUM_MAX
+
+
+# CORDIC outputs at the ends of the range: (16387, -12), (-16386, -9), (11666, 11505),
+# (-11688, -11482), (11504, -11668), (-11505, 11667)
+S_EDGE = [cordic_ref.rotation(p) for p in (65529, 32775, 8119, 40867, 57270, 24503)]
 
 
 # JOBS
@@ -75,8 +95,8 @@ def job_chirp(rng, f, length):
 
 
 def job_random(rng, f, length):
-    fit_rows = [[(rand_c(rng), rand_c(rng)) for _ in range(4)] for _ in range(1 << f)]
-    sub_rows = [[(rand_c(rng), rand_c(rng)) for _ in range(4)] for _ in range(length)]
+    fit_rows = [[(rand_c(rng), rand_s(rng)) for _ in range(4)] for _ in range(1 << f)]
+    sub_rows = [[(rand_c(rng), rand_s(rng)) for _ in range(4)] for _ in range(length)]
     return f, fit_rows, sub_rows
 
 
@@ -87,20 +107,21 @@ def job_saturate(rng, f):
                  (cint(32767, 32767), cint(0, 16384)), (cint(-32768, -32768), cint(0, -16384))]
                 for _ in range(1 << f)]
     sub_rows = []
-    for s in (cint(16384, 0), cint(-16384, 0), cint(0, 16384), cint(0, -16384), cint(32767, 32767),
-              cint(-32768, -32768), cint(-32768, 32767)):
+    for s in [cint(16384, 0), cint(-16384, 0), cint(0, 16384), cint(0, -16384)] + S_EDGE:
         for x in (cint(32767, 32767), cint(-32768, -32768), cint(32767, -32768), cint(0, 0)):
             sub_rows.append([(x, s) for _ in range(4)])
     return f, fit_rows, sub_rows
 
 
 def job_full_scale(f):
-    """Largest accumulator magnitude, 2^(31+f) per component; the amplitude wraps at 18 bits."""
-    corner = cint(-32768, -32768)
-    fit_rows = [[(corner, corner), (corner, cint(32767, 32767)), (cint(32767, -32768), cint(-32768, 32767)),
-                 (cint(-32768, 32767), corner)] for _ in range(1 << f)]
-    sub_rows = [[(corner, corner)] * 4, [(cint(32767, 32767), cint(32767, 32767))] * 4,
-                [(cint(0, 0), cint(-32768, 0))] * 4, [(cint(0, 0), cint(0, -32768))] * 4]
+    """Accumulator magnitudes near the largest for s in range, 32768 * 23172 * 2^f per component,
+    of both signs, so amplitudes near +-46,344; then the largest estimates."""
+    x_min, x_max = cint(-32768, -32768), cint(32767, 32767)
+    s_pp, s_mm, s_mp = S_EDGE[2], S_EDGE[3], S_EDGE[5]
+    # re = xr*sr + xi*si, im = xi*sr - xr*si
+    fit_rows = [[(x_min, s_mm), (x_min, s_pp), (cint(-32768, 32767), s_mp), (cint(32767, -32768), s_mp)]
+                for _ in range(1 << f)]
+    sub_rows = [[(x, s) for _ in range(4)] for s in S_EDGE for x in (x_min, x_max, cint(0, 0))]
     return f, fit_rows, sub_rows
 
 
@@ -111,10 +132,11 @@ def job_exact():
     fit_rows = [[(one, one), (cint(0, 16384), one), (half, one), (cint(1, 0), cint(8192, 0))]]
     sub_rows = []
     for x, s in ((cint(32767, 32767), cint(0, 0)), (cint(32767, 32767), cint(-1, -1)),
-                 (cint(-1, -1), cint(32767, 32767)), (cint(-32768, -32768), cint(0, 0)),
+                 (cint(-16385, -16385), cint(16384, 0)), (cint(16384, 16384), cint(-16384, 0)),
+                 (cint(-32768, -32768), cint(0, 0)),
                  (cint(-32768, -32768), cint(1, 1)), (cint(0, 0), cint(1, 0)), (cint(0, 0), cint(-1, 0)),
                  (cint(0, 0), cint(0, 1)), (cint(0, 0), cint(0, -1)), (cint(0, 0), cint(3, -3)),
-                 (cint(0, 0), cint(16384, 0)), (cint(5, -7), cint(-16384, 16384))):
+                 (cint(0, 0), cint(16384, 0)), (cint(5, -7), cint(-11586, 11586))):
         sub_rows.append([(x, s)] * 4)
     return 0, fit_rows, sub_rows
 
@@ -141,6 +163,7 @@ def write_vectors(outdir, seed):
     ops = [f"{len(jobs):021x}"]
     res = []
     n_res = 0
+    n_high = n_low = 0
     for index, (f, fit_rows, sub_rows) in enumerate(jobs):
         # the first two jobs run without gaps, for the cycle count
         ideal = index < 2
@@ -150,6 +173,8 @@ def write_vectors(outdir, seed):
         head = (1 << 80) | (f << 24) | (len(fit_rows) * 4 << 12) | (len(sub_rows) * 4 << 2) \
             | (clr_with_op << 1) | amp_with_op
         ops.append(f"{head:021x}")
+        if not all(in_range(s) for rows in (fit_rows, sub_rows) for row in rows for _, s in row):
+            raise ValueError(f"job {index}: s outside the CORDIC rotation range")
         amps = [fit([row[ch] for row in fit_rows], f) for ch in range(4)]
         for rows, sub in ((fit_rows, 0), (sub_rows, 1)):
             for n, row in enumerate(rows):
@@ -161,13 +186,16 @@ def write_vectors(outdir, seed):
                     ops.append(f"{word:021x}")
                     if sub:
                         re, im = subtract(x, amps[ch], s)
+                        n_high += (re == 32767) + (im == 32767)
+                        n_low += (re == -32768) + (im == -32768)
                         res.append(f"{(index << 48) | (n << 40) | (ch << 32) | ((im & 0xFFFF) << 16) | (re & 0xFFFF):016x}")
                         n_res += 1
     with open(f"{outdir}/ops.hex", "w") as handle:
         handle.write("\n".join(ops) + "\n")
     with open(f"{outdir}/res.hex", "w") as handle:
         handle.write(f"{n_res:016x}\n" + "\n".join(res) + "\n")
-    print(f"cmac_ref: {len(jobs)} jobs, {n_res} residuals, seed {seed}")
+    print(f"cmac_ref: {len(jobs)} jobs, {n_res} residuals ({n_high} components at +32767, "
+          f"{n_low} at -32768), seed {seed}")
 
 
 if __name__ == "__main__":

@@ -360,11 +360,16 @@ class Builder:
             bursts.append(found)
         return bursts
 
-    def chirp(self, start, rot, bursts=(), count=512, shift=None, targets=(), accepted=True, same=None):
+    def chirp(self, start, rot, bursts=(), count=512, shift=None, targets=(), accepted=True, same=None,
+              levels=None):
         seed = self.rng.randrange(1 << 30)
         if targets:
             bursts = self.aim(count, list(bursts), targets, seed)
         chans = self.data(count, list(bursts), seed)
+        # levels: {channel: {sample: m}} sets I = m, Q = 0, so |I| + |Q| = m exactly
+        for c, marks in (levels or {}).items():
+            for k, m in marks.items():
+                chans[c][k] = (m, 0)
         for copy_to, copy_from in (same or {}).items():
             chans[copy_to] = list(chans[copy_from])
         shift = shift or {}
@@ -399,8 +404,10 @@ def build(pkg, seed):
     # Chirp 5, 3,684 later: a short chirp of 300 samples whose candidate is open at its end.
     s5 = b.chirp(s4 + 3684, 1, count=300, bursts=[(1, 262, 299, 16000)])
     # Chirp 6, 3,685 later: one sample late by a cycle, one early, candidate of Li = 128.
+    # Samples 151 and 284 arrive SMP_GAP_MIN cycles after the one before, right after
+    # channel 2 enters and leaves its burst, so the threshold levels are used at their earliest.
     b.commit(s5 + 3000, floor_shift=3, thr_off=0x20)
-    s6 = b.chirp(s5 + 3685, 2, shift={200: 1, 301: -1}, targets=[(2, 150, 282, 16000)])
+    s6 = b.chirp(s5 + 3685, 2, shift={151: -1, 200: 1, 284: -2, 301: -1}, targets=[(2, 150, 282, 16000)])
     # Chirp 7, 3,686 later: candidate of Li = 129, blanked as long; FLOOR_MIN above the noise.
     b.commit(s6 + 3200, floor_min=600)
     s7 = b.chirp(s6 + 3686, 3, targets=[(0, 250, 383, 16000)])
@@ -418,6 +425,34 @@ def build(pkg, seed):
     s12 = b.chirp(s11 + 3680, 0, bursts=[(0, 200, 230, 16000)], same={1: 0, 2: 0, 3: 0})
     # Chirp 13, 3,680 later: no burst.
     s12 = b.chirp(s12 + 3680, 0)
+    # Chirp 14, 3,680 later, no noise and FLOOR_MIN above the floor, so floor_eff = 600:
+    # on at 16*avg > 38400 (avg 2400), off at 16*avg < 19200 (avg 1200). Channel 0 holds
+    # avg = 1200 in its burst and stays in it; channel 2 holds avg = 2400 and stays idle.
+    # Channel 1 enters at 307 and falls to avg 1500 at 308; channel 3 leaves at 145 and
+    # rises to avg 1500 at 146. Samples 105, 146, 201 and 308 arrive SMP_GAP_MIN cycles
+    # after the one before, the first sample after a change of state.
+    b.commit(s12 + 3300, floor_min=600, floor_shift=7, thr_on=0x40, thr_off=0x20)
+    b.noise = 0
+    lv = {0: dict([(k, 4000) for k in range(100, 140)] + [(k, 1200) for k in range(140, 200)]),
+          1: {300: 16000, 307: 4000, 308: 8000},
+          2: dict((k, 2400) for k in range(100, 200)),
+          3: dict([(k, 4000) for k in range(100, 140)] + [(146, 8000)])}
+    s12 = b.chirp(s12 + 3680, 0, shift={105: -1, 146: -2, 201: -1, 308: -2}, levels=lv)
+    # Chirp 15, 3,680 later, FLOOR_SHIFT 1: channels 1 and 2 settle at avg 1000, then avg 3990
+    # at sample 100 stays just below the on level and lifts the floor, so that avg 4050 at 101,
+    # SMP_GAP_MIN cycles later, is below the new level. No burst, so chirp 16's job is taken
+    # at two lanes too.
+    b.commit(s12 + 3300, floor_shift=1)
+    lv = dict((c, dict([(k, 1000) for k in range(0, 100)] + [(100, 24920), (101, 1480)])) for c in (1, 2))
+    s12 = b.chirp(s12 + 3680, 0, shift={101: -1}, levels=lv)
+    # Chirp 16, 3,680 later: channels 3 and 1 reach equal peaks, channel 3 first; reference 1.
+    b.commit(s12 + 3300, floor_shift=7)
+    lv = {1: dict((k, 5000) for k in range(320, 360)), 3: dict((k, 5000) for k in range(300, 340))}
+    s12 = b.chirp(s12 + 3680, 0, levels=lv)
+    # Chirp 17, 3,680 later: noise again; the floor settles with FLOOR_MIN still above it.
+    b.noise = 300
+    s12 = b.chirp(s12 + 3680, 0)
+    b.commit(s12 + 3300, floor_min=64, floor_shift=7, thr_on=0x40, thr_off=0x28)
     if pkg["W_MAX"] * 2 > pkg["LATENCY"] - pkg["DRAIN_LEAD"] - pkg["READY_DELAY"]:
         # Acceptance at its limit, T_s + W_MAX = D and D + 1: a job taken at its own T_r, then a
         # candidate whose T_s is that job's reservation. Two empty chirps let the reservation pass.

@@ -459,9 +459,12 @@ module tb_rim_stream;
 
   // DETECTORS
   // Every detection result of the four channels, with each detector's floor
-  // after the sample, against the reference.
+  // after the sample, against the reference. The floor is read one cycle
+  // after the result: u_det1 writes its floor update in that cycle.
   int unsigned di;
   logic [3:0][20:0] floor_now;
+  logic             fl_pend;
+  int unsigned      fl_i;
 
   assign floor_now[0] = g_port[0].u_port.u_det0.floor_q;
   assign floor_now[1] = g_port[0].u_port.u_det1.floor_q;
@@ -469,6 +472,15 @@ module tb_rim_stream;
   assign floor_now[3] = g_port[1].u_port.u_det1.floor_q;
 
   task automatic detector_cycle();
+    if (fl_pend) begin
+      for (int c = 0; c < 4; c++) begin
+        if (floor_now[c] != det_f[fl_i][c]) begin
+          fail($sformatf("chirp %0d sample %0d channel %0d detector: got floor %0d, expected floor %0d",
+                         det_chirp[fl_i], det_k[fl_i], c, floor_now[c], det_f[fl_i][c]));
+        end
+      end
+      fl_pend = 1'b0;
+    end
     if (det_vld != 2'b00) begin
       if (det_vld != 2'b11) begin
         fail("detection valid on one raw port only");
@@ -476,12 +488,14 @@ module tb_rim_stream;
         fail("detection result not expected");
       end else begin
         for (int c = 0; c < 4; c++) begin
-          if (det_burst[c] != det_b[di][c] || det_avg[c] != det_a[di][c] || floor_now[c] != det_f[di][c]) begin
-            fail($sformatf("chirp %0d sample %0d channel %0d detector: got burst %0d avg %0d floor %0d, expected burst %0d avg %0d floor %0d",
-                           det_chirp[di], det_k[di], c, det_burst[c], det_avg[c], floor_now[c],
-                           det_b[di][c], det_a[di][c], det_f[di][c]));
+          if (det_burst[c] != det_b[di][c] || det_avg[c] != det_a[di][c]) begin
+            fail($sformatf("chirp %0d sample %0d channel %0d detector: got burst %0d avg %0d, expected burst %0d avg %0d",
+                           det_chirp[di], det_k[di], c, det_burst[c], det_avg[c],
+                           det_b[di][c], det_a[di][c]));
           end
         end
+        fl_pend = 1'b1;
+        fl_i    = di;
         di++;
       end
     end
@@ -532,6 +546,8 @@ module tb_rim_stream;
     load();
     n_err      = 0;
     di         = 0;
+    fl_pend    = 1'b0;
+    fl_i       = 0;
     ji         = 0;
     bi         = 0;
     job_vld_d  = 1'b0;
