@@ -410,7 +410,8 @@ channel:
 
 * ``acc_c = sum x_c[n] * conj(s[n])`` over the fit window, exact;
 * ``a_c = (acc_c + 2^(f+13)) >>> (f+14)`` per component (the amplitude in units
-  of 2\ :sup:`-14`, 18 bits).
+  of 2\ :sup:`-14`; 17 bits, since every CORDIC output is at most 16,387 in
+  magnitude and so every amplitude component is at most 46,344).
 
 Subtraction
 -----------
