@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench mutants early signoff handoff clean
+.PHONY: all ci model-test vectors vectors-check bench lanes2 mutants early signoff handoff clean
 
 all: bench
 
@@ -22,6 +22,10 @@ vectors-check: vectors
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
+# two-lane build against the model's two-lane vectors (design review DR-2)
+lanes2:
+	bash tests/lanes2/run.sh
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants
 
@@ -32,6 +36,6 @@ signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 # LANDING CHECK
-ci: model-test vectors-check bench place floorplan-check early
+ci: model-test vectors-check bench lanes2 place floorplan-check early
 
 include flow/flow.mk
