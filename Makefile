@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench lanes2 mutants early signoff handoff clean
+.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants early signoff handoff clean
 
 all: bench
 
@@ -27,7 +27,11 @@ lanes2:
 	bash tests/lanes2/run.sh
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# function checks that CI holds at every landing
+function:
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants -j 4 --out build/signoff/function
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB)
@@ -36,6 +40,6 @@ signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 # LANDING CHECK
-ci: model-test vectors-check bench lanes2 place floorplan-check early
+ci: model-test vectors-check bench function lanes2 place floorplan-check early
 
 include flow/flow.mk

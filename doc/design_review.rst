@@ -24,7 +24,7 @@ are those of the first review; R2 numbers are the cases of the second.
      - Rotation measured per chirp from samples 1-3; the output strobe is
        regenerated from S_N and the rotation (specification, Strobe and
        rotation).
-     - bench ``rotations``: latency exactly 7,360 on every sample (open)
+     - bench ``rotations``: latency exactly 7,360 on every sample (passes)
    * - DR-2
      - Two FFT lanes need about 5,400 cycles; blanking every burst violates
        "one burst every second chirp".
@@ -32,8 +32,9 @@ are those of the first review; R2 numbers are the cases of the second.
      - The engine takes a chirp when its candidate closes and meets a
        per-job deadline, the drain read of its first sample (specification,
        Engine jobs and the deadline).
-     - model run and RTL test at two lanes (open); bench ``workload``
-       engine_cycles at four lanes (open)
+     - ``make lanes2``: two-lane RTL against the two-lane model, 5 of 10
+       chirps removed, 5 overruns (passes); bench ``workload``
+       engine_cycles 3,418 at four lanes (passes)
    * - DR-3
      - Fill write and drain read collide on a single-port raw macro for some
        chirp spacing.
@@ -41,14 +42,15 @@ are those of the first review; R2 numbers are the cases of the second.
      - Fixed-priority arbiter per macro, eight-entry fill buffer
        (specification, Raw buffers).
      - bench ``spacing`` (3,680 to 3,686 cycles) and the one-access-per-cycle
-       assertion in ``rim_rawport`` (open)
+       assertion in ``rim_rawport`` (passes)
    * - DR-4
      - A grid rewritten during chirp N changes chirp N's estimate; a 16-bit
        field written as two bytes tears.
      - high
      - Staging registers and one commit handshake; active set copied at
        sample 0; grid copied into the job at candidate close.
-     - bench ``config`` (open)
+     - bench ``config``: grid rewritten mid-chirp and at boundaries, every
+       slope bit both ways (passes)
    * - DR-5
      - A gain step or a low initial floor holds a detector in a burst for
        ever; a burst open at sample 511 spans two chirps.
@@ -56,28 +58,29 @@ are those of the first review; R2 numbers are the cases of the second.
      - Detector returns to idle at sample 0; floor reloaded only after a
        whole-chirp burst; floor resets high; a burst open at the chirp end
        closes there and is processed normally.
-     - bench ``detector`` (open)
+     - bench ``detector`` (passes)
    * - DR-6
      - A fixed fit window longer than the burst fits noise; a variable window
        makes the normal matrix vary.
      - medium
      - Fixed windows of 8, 16 or 32 samples chosen by burst length, each with
        its constant inverse matrix, clamped inside the burst.
-     - model study (open); bench ``lengths`` (open)
+     - Newton window study; bench ``lengths`` (passes)
    * - DR-7
      - ``set_max_delay -datapath_only`` stops OpenSTA, leaving crossings
        unbounded.
      - medium
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
        on the same paths.
-     - ``signoff run --early`` in both modes (open)
+     - ``signoff run --early`` in both modes, in CI (passes on the placed
+       database of run P2)
    * - DR-8
      - Hold repaired only at the fast corner leaves about -0.13 ns at the slow
        corner on some 800 macro input pins.
      - high
      - Hold repaired at both corners with margin on macro inputs.
      - first routed run: hold slack at slow and fast, hold buffer count
-       (open)
+       (open: run P2 not routed yet)
    * - R2-1
      - A forced close at 129 samples lets the rest of a long burst through and
        reloads the floor at burst level.
@@ -85,31 +88,84 @@ are those of the first review; R2 numbers are the cases of the second.
      - No forced close: a long candidate stays open to its natural end and is
        blanked whole; the floor is frozen in bursts and reloaded only after a
        whole-chirp burst.
-     - bench ``detector`` and ``lengths`` (open)
+     - bench ``detector`` and ``lengths`` (passes)
    * - R2-2
      - A single 20-sample burst, or one open at sample 511, is blanked instead
        of removed.
      - high
      - Windows of 8 and 16 samples for short bursts; a burst open at the chirp
        end is processed. Bursts under 8 samples are still blanked.
-     - bench ``lengths`` and ``detector`` (open)
+     - bench ``lengths`` and ``detector`` (passes)
    * - R2-3
      - A window centred on an early t0 reaches before sample 0, and a wrapped
        address reads the end of the chirp.
      - high
      - Window clamped inside the merged burst; phase model about the window's
        own centre.
-     - bench ``multi`` (t0 near sample 6) (open)
+     - bench ``multi`` (t0 near sample 6) (passes)
    * - R2-4
      - Per-channel lengths pass the 128-sample check while the merged segment
        is longer; the engine's start is ambiguous.
      - high
      - The four detectors are merged into one burst; the limit and the start
        of the engine apply to the merged burst.
-     - bench ``multi`` (channel 0 100-220, channel 3 110-235) (open)
+     - bench ``multi`` (channel 0 100-220, channel 3 110-235) (passes)
    * - R2-5
      - At two lanes a waiting chirp runs with the next chirp's grid.
      - medium
      - The grid is copied into the job at candidate close, before the next
        sample 0.
-     - bench ``config``; two-lane test (open)
+     - bench ``config``; ``make lanes2`` (passes)
+   * - P-1
+     - Subtracting the synthesised chirp over the whole merged burst adds
+       error in the 12 detector-lag samples: at most 5 dB suppression.
+     - high
+     - Estimate and subtract over the interfered range [istart, iend]; the
+       lag margins pass as received.
+     - Newton window study, before and after tables (passes: 8 to 16 dB
+       median)
+   * - P-2
+     - Dechirp referred to the segment start puts a matching trial's tone
+       near the Nyquist bin, so the coarse start wraps.
+     - high
+     - Trial phase referred to the segment centre.
+     - model tests of the peak at bin 0 for all grid slopes (passes)
+   * - P-3
+     - A burst present when detection starts at sample 7 left samples 0 to 4
+       with their interference.
+     - medium
+     - istart = start when the burst is detected at sample 7.
+     - bench ``multi`` and ``detector`` chirp 4 (passes)
+   * - P-4
+     - Registers behind a closed clock gate never see reset when the
+       synchronised reset starts low: they keep a random start state.
+     - high
+     - Clock gates open while their domain is in reset.
+     - every bench run from the random start state (passes)
+   * - P-5
+     - Four dechirp lanes at 16-bit products took 28,600 cells, most of the
+       block's plan.
+     - medium
+     - 12-bit dechirp inputs and phasors (no loss in the study), shared
+       detector products, three-product complex multiplies, Booth mapping.
+     - trial synthesis 116,770 to 92,176 cells (run P2); still 2.8 times
+       the plan (open)
+   * - P-6
+     - A fill-buffer entry is reused eight samples later but a sample's class
+       is final only after seven more: a faster stream overwrites it.
+     - medium
+     - Samples must be at least four cycles apart (specification, Strobe and
+       rotation); a one-word skid covers one cycle off strobe.
+     - stream unit bench at a four-cycle gap (passes)
+   * - P-7
+     - The floor follows a slowly rising average, so a burst below about 16
+       times the noise magnitude is not detected with the reset thresholds.
+     - medium
+     - None in the design; THR_ON and FLOOR_SHIFT are programmable.
+     - Newton window study, detection table (open, listed)
+   * - P-8
+     - Interferer slopes midway between points of the reset grid start
+       Newton more than half a turn off for bursts of 64 samples and more.
+     - medium
+     - None in the design; a denser grid can be programmed.
+     - Newton window study, slope table (open, listed)

@@ -53,9 +53,8 @@ export SYNTH_ARGS              = -booth
 
 # FLOORPLAN
 # Outline (architecture, section 6): core area = (cells + macros) / RIM_UTILISATION,
-# width = RIM_ASPECT x height. The cell area is the synthesised area after scan
-# replacement ("Scan:" line of 2_1_floorplan.log), run P2 at commit bcac0c0;
-# the plan's figure was 620000.
+# width = RIM_ASPECT x height. 620000 um2 is the planned cell area; at RTL freeze
+# it takes the synthesised area after scan replacement.
 export RIM_CELL_AREA_UM2 = 1564695
 export RIM_UTILISATION   = 0.47
 export RIM_ASPECT        = 4

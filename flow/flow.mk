@@ -54,7 +54,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/FINISHIN
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-.PHONY: synth floorplan place cts route final floorplan-check
+.PHONY: synth floorplan place cts route final floorplan-check paths
 synth:     $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place:     $(FLOW_RESULTS)/3_place.odb
@@ -64,5 +64,8 @@ final:     $(FLOW_RESULTS)/6_final.gds
 
 # CHECKS
 # Floorplan and scan targets on the placed database; RIM_CHECK_ODB names another
+paths: $(FLOW_PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/paths.tcl RUN_LOG_NAME_STEM=paths
+
 floorplan-check: $(FLOW_PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -97,6 +97,10 @@ A sample *k* that arrives in a cycle other than S\ :sub:`N` + slot(k) is an
 off-strobe sample. It is stored and processed as usual, leaves in its slot, and
 increments ``off_strobe``. Samples 1, 2 and 3 are judged against the rotation
 chosen from them, so they are never off-strobe unless no rotation matched.
+Valid samples must be at least four cycles apart (``SMP_GAP_MIN``): the fill
+buffer reuses an entry eight samples later, and the class of a sample is final
+only after seven more samples, so one sample off its strobe by a cycle is
+taken, but a stream faster than that is outside the interface.
 
 Fixed latency
 -------------
