@@ -122,9 +122,10 @@ module rim_cmac
       opd_re = acc_re_q[op_ch][MW-1:0];
       opd_im = acc_im_q[op_ch][MW-1:0];
     end
-    opd_sum = (MW+1)'(add_rc(40'(opd_re), 40'(opd_im), 1'b0));
-    s_plus  = 16'(add_rc({24'd0, op_s[15:0]}, {24'd0, op_s[31:16]}, 1'b0));
-    s_minus = 16'(add_rc({24'd0, op_s[15:0]}, {24'd0, ~op_s[31:16]}, 1'b1));
+    // Prefix adders: the operands come straight from the engine's buffers.
+    opd_sum = (MW+1)'(40'(opd_re) + 40'(opd_im));
+    s_plus  = op_s[15:0] + op_s[31:16];
+    s_minus = op_s[15:0] - op_s[31:16];
   end
 
   // OPERAND RANGE

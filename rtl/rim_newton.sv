@@ -167,8 +167,9 @@ module rim_newton
   logic [19:0]        div_num;     // 2*|m_s|*4096 + |K_c|
 
   always_comb begin
-    seg_diff  = 10'(add_rc({23'd0, seg_end}, ~{23'd0, seg_start}, 1'b1));
-    seg_len   = 10'(add_rc({22'd0, seg_diff}, 32'd0, 1'b1));
+    // Prefix adders on the start path: it begins at the engine's job and peak registers.
+    seg_diff  = 10'({1'b0, seg_end} - {1'b0, seg_start});
+    seg_len   = seg_diff + 10'd1;
     seg_ctr   = seg_diff[8:1];
     len_next  = 2'd0;
     if (seg_len >= 10'd32) begin
@@ -178,9 +179,9 @@ module rim_newton
     end else if (seg_len >= 10'd16) begin
       len_next = 2'd1;
     end
-    bin_abs   = peak_bin[6] ? 7'(add_rc(~{25'd0, peak_bin}, 32'd0, 1'b1)) : peak_bin;
-    slope_abs = slope[15] ? 16'(add_rc(~{16'd0, slope}, 32'd0, 1'b1)) : slope;
-    div_num   = 20'(add_rc({12'd0, bin_abs, 13'd0}, {16'd0, slope_abs}, 1'b0));
+    bin_abs   = peak_bin[6] ? 7'(-peak_bin) : peak_bin;
+    slope_abs = slope[15] ? 16'(-slope) : slope;
+    div_num   = 20'({bin_abs, 13'd0}) + 20'(slope_abs);
   end
 
   // WINDOW CONSTANTS
