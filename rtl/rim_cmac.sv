@@ -22,6 +22,41 @@ module rim_cmac
   output logic [31:0] res_dat
 );
 
+  // OPERAND REGISTERS
+  // The operands come from the engine's buffers across the strip, so they are
+  // registered before any arithmetic (run P3: -1.13 ns into the pre-adder).
+  logic        clr_in_q;
+  logic [2:0]  fit_log2_in_q;
+  logic        op_vld_in_q;
+  logic        op_sub_in_q;
+  logic [1:0]  op_ch_in_q;
+  logic [31:0] op_x_in_q;
+  logic [31:0] op_s_in_q;
+  logic        amp_in_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clr_in_q      <= 1'b0;
+      fit_log2_in_q <= 3'd0;
+      op_vld_in_q   <= 1'b0;
+      op_sub_in_q   <= 1'b0;
+      op_ch_in_q    <= 2'd0;
+      op_x_in_q     <= 32'd0;
+      op_s_in_q     <= 32'd0;
+      amp_in_q      <= 1'b0;
+    end else begin
+      clr_in_q      <= clr;
+      fit_log2_in_q <= fit_log2;
+      op_vld_in_q   <= op_vld;
+      op_sub_in_q   <= op_sub;
+      op_ch_in_q    <= op_ch;
+      op_x_in_q     <= op_x;
+      op_s_in_q     <= op_s;
+      amp_in_q      <= amp;
+    end
+  end
+
+
   localparam int unsigned AW = CMAC_ACC_W;
   localparam int unsigned MW = CMAC_AMP_W;
 
@@ -101,7 +136,7 @@ module rim_cmac
   endfunction
 
   // ACCUMULATORS
-  // After amp each accumulator holds its channel's amplitude, sign-extended.
+  // After amp_in_q each accumulator holds its channel's amplitude, sign-extended.
   logic signed [AW-1:0] acc_re_q [4];
   logic signed [AW-1:0] acc_im_q [4];
 
@@ -116,16 +151,16 @@ module rim_cmac
   logic [15:0]          s_minus;
 
   always_comb begin
-    opd_re = MW'($signed(op_x[15:0]));
-    opd_im = MW'($signed(op_x[31:16]));
-    if (op_sub) begin
-      opd_re = acc_re_q[op_ch][MW-1:0];
-      opd_im = acc_im_q[op_ch][MW-1:0];
+    opd_re = MW'($signed(op_x_in_q[15:0]));
+    opd_im = MW'($signed(op_x_in_q[31:16]));
+    if (op_sub_in_q) begin
+      opd_re = acc_re_q[op_ch_in_q][MW-1:0];
+      opd_im = acc_im_q[op_ch_in_q][MW-1:0];
     end
     // Prefix adders: the operands come straight from the engine's buffers.
     opd_sum = (MW+1)'(40'(opd_re) + 40'(opd_im));
-    s_plus  = op_s[15:0] + op_s[31:16];
-    s_minus = op_s[15:0] - op_s[31:16];
+    s_plus  = op_s_in_q[15:0] + op_s_in_q[31:16];
+    s_minus = op_s_in_q[15:0] - op_s_in_q[31:16];
   end
 
   // OPERAND RANGE
@@ -137,8 +172,8 @@ module rim_cmac
   logic [15:0] s_minus_mag;
 
   always_comb begin
-    s_re_mag    = op_s[15] ? 16'(-op_s[15:0]) : op_s[15:0];
-    s_im_mag    = op_s[31] ? 16'(-op_s[31:16]) : op_s[31:16];
+    s_re_mag    = op_s_in_q[15] ? 16'(-op_s_in_q[15:0]) : op_s_in_q[15:0];
+    s_im_mag    = op_s_in_q[31] ? 16'(-op_s_in_q[31:16]) : op_s_in_q[31:16];
     s_plus_mag  = s_plus[15] ? 16'(-s_plus) : s_plus;
     s_minus_mag = s_minus[15] ? 16'(-s_minus) : s_minus;
   end
@@ -174,22 +209,22 @@ module rim_cmac
       p0_amp_q   <= 1'b0;
       p0_fit_q   <= '0;
     end else begin
-      p0_vld_q <= op_vld;
-      p0_clr_q <= clr;
-      p0_amp_q <= amp;
-      if (clr) begin
-        p0_fit_q <= fit_log2;
+      p0_vld_q <= op_vld_in_q;
+      p0_clr_q <= clr_in_q;
+      p0_amp_q <= amp_in_q;
+      if (clr_in_q) begin
+        p0_fit_q <= fit_log2_in_q;
       end
-      if (op_vld) begin
-        p0_sub_q   <= op_sub;
-        p0_ch_q    <= op_ch;
+      if (op_vld_in_q) begin
+        p0_sub_q   <= op_sub_in_q;
+        p0_ch_q    <= op_ch_in_q;
         p0_a_re_q  <= opd_re;
         p0_a_im_q  <= opd_im;
         p0_a_sum_q <= opd_sum;
-        p0_s_re_q  <= op_s[15:0];
-        p0_u_q     <= op_sub ? s_minus : s_plus;
-        p0_v_q     <= op_sub ? s_plus : s_minus;
-        p0_x_q     <= op_x;
+        p0_s_re_q  <= op_s_in_q[15:0];
+        p0_u_q     <= op_sub_in_q ? s_minus : s_plus;
+        p0_v_q     <= op_sub_in_q ? s_plus : s_minus;
+        p0_x_q     <= op_x_in_q;
       end
     end
   end
@@ -238,14 +273,14 @@ module rim_cmac
   //   accumulate  acc + k1 + ~k3 + 1     = acc + re
   //   subtract    x*2^14 + 2^13 + ~k1 + k3 = x*2^14 + 2^13 - 1 - re, whose bits [37:14]
   //               are x - ((re + 2^13) >>> 14)
-  // clr, amp and operations act on the accumulators in issue order. amp waits one
+  // clr_in_q, amp_in_q and operations act on the accumulators in issue order. amp_in_q waits one
   // stage more, so that amp_done keeps its timing.
   logic                 p2_amp_q;
   logic [2:0]           fit_q;
   logic                 amp_run_q;
   logic [1:0]           amp_ch_q;
   logic                 amp_done_q;
-  logic                 amp_ok_q;    // amplitudes valid since the last clr
+  logic                 amp_ok_q;    // amplitudes valid since the last clr_in_q
   logic [1:0]           acc_ch;
   logic signed [AW-1:0] acc_sel_re;
   logic signed [AW-1:0] acc_sel_im;
@@ -320,17 +355,17 @@ module rim_cmac
       amp_ch_q   <= '0;
       amp_done_q <= 1'b0;
     end else begin
-      assert (!(op_vld && !op_sub && (amp_run_q || p0_amp_q || p1_amp_q || p2_amp_q)))
+      assert (!(op_vld_in_q && !op_sub_in_q && (amp_run_q || p0_amp_q || p1_amp_q || p2_amp_q)))
         else $error("rim_cmac: accumulate while the amplitudes are computed");
-      assert (!(op_vld && op_sub && !amp_ok_q && !amp_done_q))
+      assert (!(op_vld_in_q && op_sub_in_q && !amp_ok_q && !amp_done_q))
         else $error("rim_cmac: subtract before the amplitudes are ready");
-      assert (!op_vld || (s_re_mag <= CMAC_S_MAX && s_im_mag <= CMAC_S_MAX &&
+      assert (!op_vld_in_q || (s_re_mag <= CMAC_S_MAX && s_im_mag <= CMAC_S_MAX &&
                           s_plus_mag <= CMAC_S_SUM_MAX && s_minus_mag <= CMAC_S_SUM_MAX))
         else $error("rim_cmac: s = (%0d, %0d) outside the CORDIC rotation range",
-                    $signed(op_s[15:0]), $signed(op_s[31:16]));
+                    $signed(op_s_in_q[15:0]), $signed(op_s_in_q[31:16]));
       p2_amp_q   <= p1_amp_q;
       amp_done_q <= 1'b0;
-      if (clr) begin
+      if (clr_in_q) begin
         amp_ok_q <= 1'b0;
       end else if (amp_done_q) begin
         amp_ok_q <= 1'b1;

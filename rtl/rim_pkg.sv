@@ -117,7 +117,7 @@ package rim_pkg;
   };
 
   // CMAC (rim_cmac)
-  localparam int unsigned CMAC_LAT   = 4;   // op_vld to res_vld: input, products, sums, result
+  localparam int unsigned CMAC_LAT   = 5;   // op_vld to res_vld: operands, input, products, sums, result
   localparam int unsigned CMAC_ACC_W = 38;  // 128 products below 2^30 per component, signed
   localparam int unsigned CMAC_AMP_W = 17;  // |a| <= 46,344 for s in the CORDIC range (specification: 18 bits)
   localparam logic [15:0] CMAC_S_MAX     = 16'd16387;  // largest |s_re|, |s_im| of the CORDIC rotation, all phases

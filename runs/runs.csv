@@ -1,2 +1,4 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,std_area_um2,core_um,notes
 P1,abde6f4,place,-0.07,-0.15,,,,116770,1785573,4853.76x1213.38,first placement of the whole design; utilisation 48.9%; ideal clocks
+P2,bcac0c0,place,-2.34,-59.17,,,,92176,1564695,4656.96x1164.24,booth; CMAC pre-adder and Newton start path ripple chains; 49% utilisation
+P2,bcac0c0,cts,-0.99,,,,,,,,repair after the tree; same CMAC endpoint
