@@ -23,3 +23,30 @@ reason = "scan chains are stitched after global placement; the RTL declares the 
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_req_q", "u_ring.cfg_ack_q", "u_ring.core_run_q", "u_ring.sts_req_q", "u_ring.sts_ack_q"]
+reason = "toggle request and acknowledge of the two ring handshakes and the core-running flag, each into a two-flop rim_sync (microarchitecture, Ring crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_hold_q", "u_ring.sts_hold_q"]
+reason = "held configuration and status sets, captured through a clock gate enabled from the synchronised request toggle (microarchitecture, Ring crossings)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through rim_rst_sync in each domain (specification, Reset)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers pass rst_n straight through, so scan controls the reset of every flop"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls, held by case analysis in each mode and changed only between tests"
