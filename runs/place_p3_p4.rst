@@ -31,7 +31,17 @@ fmax, MHz      90.6         101.8        110.8
 =============  ===========  ===========  ===========
 
 P4 is within the 5% of the period (0.43 ns) that the plan allows at
-placement. Its worst path is the sequencer's running peak of the detector
+placement. Its clock tree and the repair after it (``make cts``, 6 minutes)
+left no setup or hold violation at the repair and these final figures::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    [INFO RSZ-0032] Inserted 3128 hold buffers.
+    worst slack max -0.03
+    worst slack min 0.05
+
+The 3,128 hold buffers include the 0.40 ns margin on SRAM inputs (design
+review DR-8); hold at the slow corner is judged only by the routed run. Its worst path is the sequencer's running peak of the detector
 averages, fed from the raw ports at both ends of the strip; a register on
 those averages at the sequencer is the next fix if repair after the tree
-does not close it. Not run on P4: clock tree, routing, extraction.
+does not close it. Not run on P4 at the time of this record: routing, extraction, sign-off.

@@ -34,7 +34,7 @@ SRAMs outlined.
 | Mutants caught | 26 of 30, 14 of 20 | pass, 4 survivors (below) | same |
 | Gate-level simulation, synthesised netlist | every run | 10 of 10 pass | `bcac0c0`, `--only size,gatesim` |
 | Synthesised logic cells | <= 96,000 (1.5 x 64,000) | 89,214 | same |
-| Core clock at the slow corner, placed | WNS >= -0.43 ns (5% of the period) at placement | WNS -0.33 ns, TNS -5.41 ns (ideal clocks) | `65d719c`, run P4 |
+| Core clock at the slow corner, placed | WNS >= -0.43 ns (5% of the period) at placement | WNS -0.33 ns, TNS -5.41 ns (ideal clocks); -0.03 ns after the tree and repair | `65d719c`, run P4 |
 | Port budgets, skew at port registers | 3.5 ns, 500 ps | not yet measured after the tree | - |
 | Static IR drop | <= 3% per rail | not yet measured | - |
 | DRC, LVS, antennas | clean | not yet run | - |
@@ -106,8 +106,10 @@ Closed:
   exceptions) on the placed database in CI; floorplan and scan check 46 of 46.
 
 Open:
-- Timing closure: run P4 (current RTL) is placed at WNS -0.33 ns; the clock
-  tree and repair after it have not been run on it.
+- Timing closure: run P4 (current RTL) is placed at WNS -0.33 ns; after the
+  clock tree and repair it stands at -0.03 ns setup and +0.05 ns hold
+  (estimated parasitics, 3,128 hold buffers); routing and extraction are
+  still to come.
 - Clock tree, routing, GDS and the whole sign-off run (DR-8 needs the first
   routed run). Run P2, on an earlier netlist, routed globally with no
   overflow.
