@@ -80,7 +80,8 @@ are those of the first review; R2 numbers are the cases of the second.
      - high
      - Hold repaired at both corners with margin on macro inputs.
      - first routed run: hold slack at slow and fast, hold buffer count
-       (open: run P2 not routed yet)
+       (open: run P4 at global route has no hold violation with 3,128 hold
+       buffers and 0.40 ns SRAM margin; extraction at both corners to come)
    * - R2-1
      - A forced close at 129 samples lets the rest of a long burst through and
        reloads the floor at burst level.

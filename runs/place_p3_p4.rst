@@ -44,4 +44,14 @@ The 3,128 hold buffers include the 0.40 ns margin on SRAM inputs (design
 review DR-8); hold at the slow corner is judged only by the routed run. Its worst path is the sequencer's running peak of the detector
 averages, fed from the raw ports at both ends of the strip; a register on
 those averages at the sequencer is the next fix if repair after the tree
-does not close it. Not run on P4 at the time of this record: routing, extraction, sign-off.
+does not close it. Global route (``make route``, 9 minutes) found no overflow on Metal2 to
+Metal5 (Metal2 50% used) and kept timing::
+
+    Total          3305366        781715           23.65%             0 /  0 /  0
+    wns max -0.01
+    hold violation count 0
+    max slew violation count 82
+
+Not run on P4 at the time of this record: detailed routing, extraction,
+sign-off. The 82 slew violations left after global route are the next
+item.

@@ -11,7 +11,7 @@ cycles (two chirp intervals) after it arrived.
 
 **Status: not signed off.** The RTL, the reference model and the bench are
 complete at full size and agree bit for bit; the design has been placed, and
-an earlier netlist routed globally, but no layout has reached GDS and no whole
+routed globally, but no layout has reached GDS and no whole
 sign-off run exists yet. See *Closed and open*.
 
 ![Placement by unit, run P4](doc/rim_placed.png)
@@ -108,11 +108,11 @@ Closed:
 Open:
 - Timing closure: run P4 (current RTL) is placed at WNS -0.33 ns; after the
   clock tree and repair it stands at -0.03 ns setup and +0.05 ns hold
-  (estimated parasitics, 3,128 hold buffers); routing and extraction are
-  still to come.
-- Clock tree, routing, GDS and the whole sign-off run (DR-8 needs the first
-  routed run). Run P2, on an earlier netlist, routed globally with no
-  overflow.
+  (estimated parasitics, 3,128 hold buffers); global route has no overflow,
+  WNS -0.01 ns, no hold violation and 82 slew violations. Detailed routing,
+  extraction and GDS are still to come.
+- Detailed routing, GDS and the whole sign-off run (DR-8 needs the first
+  routed run with extracted parasitics at both corners).
 - Cell count 2.8 times the estimate (design review P-5).
 - Mutant survivors of the default draw, none reachable from the ports:
   `rim_rawport.sv:61` fill_mask_q not reset (reloaded from a reset register
