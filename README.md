@@ -10,9 +10,9 @@ subtracts it. Further bursts are blanked. Every sample leaves exactly 7,360
 cycles (two chirp intervals) after it arrived.
 
 **Status: not signed off.** The RTL, the reference model and the bench are
-complete at full size and agree bit for bit; the design has been placed, and
-routed globally, but no layout has reached GDS and no whole
-sign-off run exists yet. See *Closed and open*.
+complete at full size and agree bit for bit; the design has been placed, its
+clock tree built and routed globally at the 115 MHz target, but no layout has
+reached GDS and no whole sign-off run exists yet. See *Closed and open*.
 
 ![Placement by unit, run P4](doc/rim_placed.png)
 
