@@ -54,8 +54,9 @@ export SYNTH_ARGS              = -booth
 # FLOORPLAN
 # Outline (architecture, section 6): core area = (cells + macros) / RIM_UTILISATION,
 # width = RIM_ASPECT x height. 620000 um2 is the planned cell area; at RTL freeze
-# it takes the synthesised area after scan replacement.
-export RIM_CELL_AREA_UM2 = 1564695
+# it takes the synthesised area after scan replacement: 1,570,018 um2 of
+# standard cells at RTL freeze (run P4, floorplan database).
+export RIM_CELL_AREA_UM2 = 1570018
 export RIM_UTILISATION   = 0.47
 export RIM_ASPECT        = 4
 # Two rows between core and die, for the pins' escape
@@ -99,6 +100,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export RIM_SRAM_HOLD_MARGIN = 0.40
 
 # ROUTING
+# Nets that repair_design leaves over Liberty's limits, and diodes at the SRAMs
+export PRE_GLOBAL_ROUTE_TCL = $(RIM_ROOT)/flow/pre_grt.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

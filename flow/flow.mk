@@ -47,7 +47,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/CTS.mk \
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/ROUTING.mk \
-    $(FLOW_ROOT)/flow/fastroute.tcl
+    $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl pre_grt.tcl electrical.tcl sram_antenna.tcl)
 	$(ORFS) do-route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/FINISHING.mk
