@@ -69,3 +69,4 @@ paths: $(FLOW_PLACED_ODB)
 
 floorplan-check: $(FLOW_PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+include $(FLOW_ROOT)/flow/measure.mk

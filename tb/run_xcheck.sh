@@ -4,6 +4,8 @@
 # Icarus 13 cannot read rim_pkg (unpacked array parameters, named struct patterns) nor concurrent
 # assertions with implication, so by default the RTL is first elaborated by Yosys read_slang, the
 # synthesis front end, and written as Verilog with every register and memory kept, uninitialised.
+# Parallel multiplexers are written as ?: trees (pmuxtree), so that an X select gives X and not the
+# casez default, and bit-wise multiplexers as gates (bwmuxmap), which Icarus has no model of.
 #   XCHECK_FRONT=direct   compile the RTL sources with Icarus as they are
 #   XCHECK_RTL="a.sv b.sv" RTL files (default: "files" of design.json, else rtl/*.sv)
 #   XCHECK_DEFINES="RIM_LANES_2"   defines for the RTL
@@ -59,7 +61,7 @@ open(out, "w").write("".join(stubs))
 PY
   yosys -q -l "$out/elab.log" -p "read_slang --top rim --single-unit --keep-hierarchy --compat=vcs --timescale 1ns/1ps \
       --ignore-assertions --ignore-timing $defs $rtl $out/kit_stubs.sv; hierarchy -top rim; proc; memory_collect; \
-      write_verilog -noattr $out/rim_elab.v" > /dev/null
+      pmuxtree; bwmuxmap; write_verilog -noattr $out/rim_elab.v" > /dev/null
   design="$out/rim_elab.v"
 else
   design="$rtl"
