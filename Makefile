@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants early signoff handoff clean
+.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck early signoff clean
 
 all: bench
 
@@ -26,6 +26,10 @@ bench:
 lanes2:
 	bash tests/lanes2/run.sh
 
+# four-state reset check on Icarus (tb/rim_xcheck_tb.sv)
+xcheck:
+	bash tb/run_xcheck.sh
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
@@ -40,6 +44,25 @@ signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 # LANDING CHECK
-ci: model-test vectors-check bench function lanes2 place floorplan-check early
+# CI has the placed database only: the scan flush runs on it
+ci: model-test vectors-check bench function lanes2 xcheck place floorplan-check early
+	$(MAKE) scan-flush SCAN_ODB=$(FLOW_PLACED_ODB)
 
 include flow/flow.mk
+
+# SCAN FLUSH
+# Shift a pattern through every chain of a gate netlist and compare
+# (tests/scan); SCAN_ODB=DB writes the netlist from a database first
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_REPORT  ?= $(FLOW_WORK)/reports/ihp-sg13g2/rim/base/scan_chains.rpt
+SCAN_BUILD   ?= build/scan
+SCAN_ODB     ?=
+SCAN_ENV = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) SCAN_BUILD=$(SCAN_BUILD) SCAN_ODB=$(SCAN_ODB)
+
+.PHONY: scan-flush scan-flush-selftest
+scan-flush:
+	$(SCAN_ENV) bash tests/scan/run.sh
+
+# the same on a copy with one chain cut, which must fail
+scan-flush-selftest:
+	$(SCAN_ENV) bash tests/scan/run.sh --selftest

@@ -9,3 +9,6 @@ rim_sram_diodes
 detailed_placement
 check_placement -verbose
 global_connect
+# The diodes' connections leave nets marked for new parasitics, and the flow's
+# repair_design after global routing stops on that (EST-0104): estimate again
+estimate_parasitics -placement
