@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck early signoff clean
+.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck early signoff antenna-strict clean
 
 all: bench
 
@@ -49,6 +49,11 @@ ci: model-test vectors-check bench function lanes2 xcheck place floorplan-check 
 	$(MAKE) scan-flush SCAN_ODB=$(FLOW_PLACED_ODB)
 
 include flow/flow.mk
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, counting a diode only where it is already joined
+antenna-strict: $(FLOW_RESULTS)/6_final.gds
+	bash flow/antenna_strict.sh $< build/antenna
 
 # SCAN FLUSH
 # Shift a pattern through every chain of a gate netlist and compare

@@ -69,4 +69,35 @@ paths: $(FLOW_PLACED_ODB)
 
 floorplan-check: $(FLOW_PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+# ECO STAGE
+# flow/eco.tcl on this variant's routed database, written as the ECO variant's
+# 6_1_fill; the flow's final report and GDS steps follow there. ECO_SPEF_DIR
+# (sign-off's parasitics folder) and ECO_TIMING=1 add timing repair on
+# sign-off's extraction.
+ECO_VARIANT ?= eco
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rim/$(ECO_VARIANT)
+ECO_SPEF_DIR ?=
+ECO_TIMING   ?= 0
+.PHONY: eco
+eco: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  RIM_ECO_FROM=$(FLOW_RESULTS)/6_final.odb RIM_ECO_TIMING=$(ECO_TIMING) \
+	  $(if $(ECO_SPEF_DIR),RIM_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# HAND-OFF VIEWS
+# Liberty timing model for each corner, each in a session of its own, and the
+# LEF abstract, of VIEWS_ODB (default this variant's final database)
+VIEWS_ODB      ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_DIR      ?= $(FLOW_WORK)/views
+VIEWS_SPEF_DIR ?=
+.PHONY: views views-slow views-fast
+views: views-slow views-fast
+views-slow views-fast: views-%:
+	test -f $(VIEWS_ODB)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  $(if $(VIEWS_SPEF_DIR),VIEWS_SPEF_DIR=$(abspath $(VIEWS_SPEF_DIR)))
+
 include $(FLOW_ROOT)/flow/measure.mk

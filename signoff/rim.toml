@@ -2,10 +2,14 @@ include = "signoff/rim.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's variant: base, or eco after the ECO stage (make eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/rim/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rim/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rim/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/rim/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rim/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

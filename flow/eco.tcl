@@ -1,0 +1,104 @@
+# ECO ON THE ROUTED DATABASE
+# A scripted stage after the flow's last: the electrical limits that the flow's
+# own repairs leave (buffer removal in repair_timing re-merges split loads;
+# global-route wires load SRAM outputs over 0.06 pF), then setup and hold
+# repair with sign-off's extracted parasitics when they are given. Only new,
+# resized and moved cells' nets are rerouted.
+# Environment: RIM_ECO_FROM (routed database, fill cells placed), RIM_SDC,
+# RIM_ECO_SPEF_DIR (optional: CORNER.spef for each corner, from sign-off's
+# parasitics folder), RIM_ECO_TIMING (1: repair setup and hold too).
+# Writes 6_1_fill.odb and 6_1_fill.sdc into RESULTS_DIR, for the flow's
+# final report and GDS steps.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(RIM_ROOT)/flow/electrical.tcl
+
+proc rim_eco_load {} {
+  read_db $::env(RIM_ECO_FROM)
+  set ::clock_tree_built 1
+  read_sdc $::env(RIM_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(RIM_ECO_SPEF_DIR)] && $::env(RIM_ECO_SPEF_DIR) ne ""} {
+    foreach corner $::env(CORNERS) {
+      set spef $::env(RIM_ECO_SPEF_DIR)/$corner.spef
+      if {![file exists $spef]} {
+        error "eco: no $spef"
+      }
+      read_spef -corner $corner $spef
+    }
+    return spef
+  }
+  estimate_parasitics -global_routing
+  return global_routing
+}
+
+# Master and place of every instance, to find what the edits changed
+proc rim_eco_snapshot {} {
+  set snap [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snap [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snap
+}
+
+# Nets of every new, resized or moved instance: their wires are redone
+proc rim_eco_touched_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc rim_eco {} {
+  set source [rim_eco_load]
+  puts "ECO: parasitics from $source"
+  report_worst_slack -max
+  report_worst_slack -min
+  remove_fillers
+  set before [rim_eco_snapshot]
+  global_route -start_incremental
+
+  # Edits. With a SPEF read, the violators are judged on it; new nets get
+  # estimates from their placement.
+  set report $::env(REPORTS_DIR)/rim_eco_electrical.rpt
+  set nets [rim_violating_nets $report]
+  set added 0
+  foreach net $nets {
+    incr added [rim_split_net $net]
+  }
+  puts "ECO: [llength $nets] nets over a limit, $added buffers"
+  if {[info exists ::env(RIM_ECO_TIMING)] && $::env(RIM_ECO_TIMING)} {
+    repair_timing_helper
+  }
+  detailed_placement
+  check_placement -verbose
+
+  set touched [rim_eco_touched_nets $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_antennas -report_file $::env(REPORTS_DIR)/rim_eco_antennas.log
+
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+rim_eco
