@@ -9,7 +9,7 @@
 # Ends with ANTENNA PASS (no marker) or ANTENNA FAIL (markers by rule, exit 1).
 set -euo pipefail
 gds=$1
-out=$2
+out=$(realpath -m "$2")
 top=${3:-rim}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [[ -f $gds ]] || { echo "antenna: no GDS $gds"; echo "ANTENNA FAIL"; exit 1; }

@@ -76,6 +76,9 @@ proc rim_eco {} {
   }
   puts "ECO: [llength $nets] nets over a limit, $added buffers"
   if {[info exists ::env(RIM_ECO_TIMING)] && $::env(RIM_ECO_TIMING)} {
+    # 50 ps of setup margin: new wires and the legalised moves are extracted
+    # only at sign-off; hold keeps the flow's HOLD_SLACK_MARGIN
+    set ::env(SETUP_SLACK_MARGIN) 0.05
     repair_timing_helper
   }
   detailed_placement
@@ -90,9 +93,8 @@ proc rim_eco {} {
   }
   puts "ECO: [llength $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_antennas -report_file $::env(REPORTS_DIR)/rim_eco_antennas.log

@@ -21,7 +21,12 @@ proc rim_violating_nets {report} {
   set nets [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # A bus bit of a macro pin matches as printed; a flop named after a
+    # bus bit needs its brackets escaped
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
     if {[llength $pin] != 1} {
       utl::error FLW 941 "electrical: no single pin named $name"
     }
