@@ -6,7 +6,8 @@
 # resized and moved cells' nets are rerouted.
 # Environment: RIM_ECO_FROM (routed database, fill cells placed), RIM_SDC,
 # RIM_ECO_SPEF_DIR (optional: CORNER.spef for each corner, from sign-off's
-# parasitics folder), RIM_ECO_TIMING (1: repair setup and hold too).
+# parasitics folder), RIM_ECO_TIMING (1: repair setup and hold too),
+# RIM_ECO_EDITS (0: no electrical or timing edits, antennas only).
 # Writes 6_1_fill.odb and 6_1_fill.sdc into RESULTS_DIR, for the flow's
 # final report and GDS steps.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -64,17 +65,22 @@ proc rim_eco {} {
   report_worst_slack -min
   remove_fillers
   set before [rim_eco_snapshot]
+  # A second round starts from the first's database: nothing else moves
   global_route -start_incremental
 
   # Edits. With a SPEF read, the violators are judged on it; new nets get
   # estimates from their placement.
-  set report $::env(REPORTS_DIR)/rim_eco_electrical.rpt
-  set nets [rim_violating_nets $report]
-  set added 0
-  foreach net $nets {
-    incr added [rim_split_net $net]
+  # RIM_ECO_EDITS=0: a round for antennas alone, on a database whose
+  # parasitics the given SPEFs no longer describe
+  if {![info exists ::env(RIM_ECO_EDITS)] || $::env(RIM_ECO_EDITS)} {
+    set report $::env(REPORTS_DIR)/rim_eco_electrical.rpt
+    set nets [rim_violating_nets $report]
+    set added 0
+    foreach net $nets {
+      incr added [rim_split_net $net]
+    }
+    puts "ECO: [llength $nets] nets over a limit, $added buffers"
   }
-  puts "ECO: [llength $nets] nets over a limit, $added buffers"
   if {[info exists ::env(RIM_ECO_TIMING)] && $::env(RIM_ECO_TIMING)} {
     # 50 ps of setup margin: new wires and the legalised moves are extracted
     # only at sign-off; hold keeps the flow's HOLD_SLACK_MARGIN
@@ -95,6 +101,14 @@ proc rim_eco {} {
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
+  # Antenna repair on the new wires, as the flow's routing step does it:
+  # diodes, then the router again, at most three rounds
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas]} break
+    repair_antennas
+    detailed_placement
+    detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_antennas -report_file $::env(REPORTS_DIR)/rim_eco_antennas.log

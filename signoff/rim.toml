@@ -54,3 +54,9 @@ reason = "in test mode the reset synchronisers pass rst_n straight through, so s
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test controls, held by case analysis in each mode and changed only between tests"
+
+# The kit's extra DRC rules take over two hours on this die (run P5: the main
+# rules one hour); a release of over 10,000 cells leaves them out too. Run P5
+# ran them (extra0 to extra5).
+[decks]
+extra_rules = false
