@@ -72,16 +72,21 @@ are those of the first review; R2 numbers are the cases of the second.
      - medium
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
        on the same paths.
-     - ``signoff run --early`` in both modes, in CI (passes on the placed
-       database of run P2)
+     - ``signoff run --early`` in both modes, in CI; the whole sign-off run
+       of run P5 (routed, extracted): constrained 19 of 19 and exceptions 3
+       of 3 pass in both modes, every crossing bounded (passes)
    * - DR-8
      - Hold repaired only at the fast corner leaves about -0.13 ns at the slow
        corner on some 800 macro input pins.
      - high
      - Hold repaired at both corners with margin on macro inputs.
-     - first routed run: hold slack at slow and fast, hold buffer count
-       (open: run P4 at global route has no hold violation with 3,128 hold
-       buffers and 0.40 ns SRAM margin; extraction at both corners to come)
+     - whole sign-off run of run P5 (routed, extracted at slow, typical and
+       fast): hold met at slow and typical in both modes, and at every SRAM
+       input pin at all corners; 8 endpoints at fast missed by up to 22 ps,
+       all scan-data hops (Q to SCD) between neighbouring flops, none at a
+       macro; 3,128 hold buffers from the tree stage. After the ECO stage's
+       66 hold buffers on sign-off's parasitics, run P5e meets hold in both
+       modes at slow, typical and fast (passes)
    * - R2-1
      - A forced close at 129 samples lets the rest of a long burst through and
        reloads the floor at burst level.

@@ -58,12 +58,24 @@ proc rim_eco_touched_nets {before} {
   return [dict values $nets]
 }
 
+# The routed database carries the flow's metal fill; new wires drawn over it
+# short to it (run P5e: 205 shorts in sign-off's routing check, 16 in lvs),
+# so the fill goes first and is made again after routing
+proc rim_eco_remove_metal_fill {} {
+  set fills [[ord::get_db_block] getFills]
+  foreach fill $fills {
+    odb::dbFill_destroy $fill
+  }
+  puts "ECO: [llength $fills] metal fill shapes removed"
+}
+
 proc rim_eco {} {
   set source [rim_eco_load]
   puts "ECO: parasitics from $source"
   report_worst_slack -max
   report_worst_slack -min
   remove_fillers
+  rim_eco_remove_metal_fill
   set before [rim_eco_snapshot]
   # A second round starts from the first's database: nothing else moves
   global_route -start_incremental
@@ -111,6 +123,10 @@ proc rim_eco {} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
+  # Metal fill again, as the flow's fill step makes it
+  if {$::env(USE_FILL)} {
+    density_fill -rules $::env(FILL_CONFIG)
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/rim_eco_antennas.log
 
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -38,11 +38,20 @@ proc rim_violating_nets {report} {
   return [dict values $nets]
 }
 
-# Location of a pin in um
+# Location of a pin in um: a cell's origin, or for a macro the pin's own
+# shape (a macro's origin can lie a whole macro away from its pins; run P5e
+# put SRAM output buffers there and loaded A_DOUT with 196 fF)
 proc rim_pin_xy {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[$iterm getInst] getLocation] x y
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$inst getLocation] x y
+  }
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 

@@ -7,3 +7,7 @@ P2,bcac0c0,groute,-1.08,-7.76,,0,,,,,0 overflow on Metal2-5 (Metal2 49%); 2735 h
 P4,65d719c,place,-0.33,-5.41,,,,92354,1570018,4656.96x1164.24,CMAC operands registered; worst path u_seq/smax_q from the detectors' averages; 49% utilisation
 P4,65d719c,cts,-0.03,,0.05,,,,,,repair after the tree with the sign-off SDC re-read: no setup or hold violation left at the repair; 3128 hold buffers; 6 min
 P4,65d719c,groute,-0.01,-0.01,0 violations,0,,,,,0 overflow (Metal2 50%); 82 slew, 2 fanout and 1 capacitance violations left; 9 min
+P5,891cdbc,groute,-0.02,-0.02,0 violations,0,,,,,from P4's clock-tree database; 16 split buffers and 2752 SRAM antenna diodes before global route; 0 overflow (Metal2 50%); 2 fanout and 4 SRAM-output capacitance violations left after repair
+P5,891cdbc,route,,,,,0,,,,detailed route to 0 violations in 7 iterations; 23 antenna diodes and a second pass to 0; about 40 min at 8 threads
+P5,891cdbc,final,0.33,0.00,,,0,110508,1908620,4656.96x1164.24,flow's own extraction (nominal RC); GDS 6_final.gds; utilisation 53.38%; sign-off: setup -0.097 ns at slow, hold -0.022 ns at fast, 21 capacitance pins
+P5e,c68ded5,eco,0.061,0.00,0.050,,0,,,,make eco on P5 with sign-off's SPEFs: 30 split buffers, 5 upsized, 66 hold buffers, 709 nets routed again; second round 9 diodes, 0 router and 0 antenna violations; slack on sign-off's parasitics before re-extraction
