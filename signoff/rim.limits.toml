@@ -101,3 +101,10 @@ min = 7360
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 7360
+
+# Outline, fixed at RTL freeze: about four times as wide as tall at a starting
+# utilisation of 47% of the frozen cell and macro area. Die 4,672.32 x
+# 1,179.36 um (core 4,656.96 x 1,164.24 um with its pin margins).
+[[goal]]
+figure = "die_area_um2"
+max = 5510348
