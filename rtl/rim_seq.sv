@@ -293,7 +293,7 @@ module rim_seq
   logic [6:0]       hc_q;         // candidate closed before the sample
   logic [6:0]       hv_q;         // valid
   logic [2:0]       hslot_q;      // slot of the newest sample in the history
-  logic [1:0]       cst_q;
+  (* fsm_encoding = "none" *) logic [1:0] cst_q; // candidate state; encoding kept for the rtl check
   logic             lat_q;        // the open run is a later merged burst
   logic [7:0]       rl_q;         // candidate run position, saturating
   logic [8:0]       cand_start_q; // start = n_a - DET_START
