@@ -78,6 +78,9 @@ export REMOVE_ABC_BUFFERS  = 1
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# SRAM read-data registers held in front of their A_DOUT pins through global placement
+export PRE_GLOBAL_PLACE_TCL  = $(RIM_ROOT)/flow/sram_regs.tcl
+export POST_GLOBAL_PLACE_TCL = $(RIM_ROOT)/flow/sram_regs_free.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RIM_ROOT)/flow/scan_stitch.tcl
 # 7 chains on clk and 1 on ring_clk (architecture, section 5)
 export RIM_SCAN_CHAINS_CLK   = 7
@@ -92,8 +95,12 @@ export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(RIM_ROOT)/flow/post_cts.tcl
-# Margin for the extracted parasitics at sign-off
-export HOLD_SLACK_MARGIN = 0.05
+# Margins for sign-off's extraction: run P5 missed hold by 0.022 ns on scan
+# hops after 0.05 here, and setup by 0.097 ns where the flow read +0.33
+export HOLD_SLACK_MARGIN  = 0.08
+export SETUP_SLACK_MARGIN = 0.15
+# SRAM clock pins this far ahead of the mean register arrival (flow/sram_clock.tcl)
+export RIM_SRAM_CLOCK_LEAD = 0.3
 # Further hold margin on SRAM inputs, whose hold is up to 1.0 ns at slow
 # (architecture, section 4). With 0.10 the extracted layout missed hold there by
 # up to 0.26 ns after meeting it at global route.
@@ -108,4 +115,5 @@ export MAX_ROUTING_LAYER = Metal5
 # FINISHING
 # Fill cells only: the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export USE_FILL   = 1
+# No metal fill: the SoC fills the chip, this block included (doc/integration.rst)
+export USE_FILL   = 0

@@ -8,7 +8,13 @@ if {[info exists ::env(RIM_PATHS_ODB)]} {
   set rim_odb $::env(RIM_PATHS_ODB)
 }
 read_db $rim_odb
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
+# Ideal clocks before the tree, propagated after it
+if {[file tail $rim_odb] eq "3_place.odb"} {
+  read_sdc $::env(RESULTS_DIR)/3_place.sdc
+} else {
+  set ::clock_tree_built 1
+  source $::env(RIM_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -4,6 +4,8 @@
 set ::clock_tree_built 1
 source $::env(RIM_SDC)
 
+source $::env(RIM_ROOT)/flow/sram_clock.tcl
+
 # SRAM HOLD MARGIN
 # Repair only: extra hold uncertainty on the SRAM clock pins, whose hold times
 # are long at slow (architecture, section 4). The sign-off SDC keeps 50 ps.
