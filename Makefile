@@ -40,8 +40,31 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED_ODB)
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# WHOLE SIGN-OFF
+# From a clean checkout: every flow stage, sign-off's extraction of the routed
+# block, the ECO stage on those parasitics, the whole sign-off run on the ECO
+# variant (recorded), then the project's own checks on its final database.
+# Every step runs; the target fails at the end if any step failed or the
+# verdict is not SIGNOFF PASS.
+SIGNOFF_OUT  = build/signoff/final
+SIGNOFF_SPEF = build/signoff/base_parasitics
+ECO_ODB      = $(ECO_RESULTS)/6_final.odb
+signoff: final
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(SIGNOFF_SPEF)
+	mkdir -p build/spef_base build/spef_final
+	cp $(SIGNOFF_SPEF)/parasitics/slow_1p08V_125C.spef build/spef_base/slow.spef
+	cp $(SIGNOFF_SPEF)/parasitics/fast_1p32V_m40C.spef build/spef_base/fast.spef
+	$(MAKE) eco ECO_SPEF_DIR=build/spef_base ECO_TIMING=1
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -D variant=eco --record --out $(SIGNOFF_OUT) | tee build/signoff_final.txt || status=1; \
+	tail -n 1 build/signoff_final.txt | grep -q '^SIGNOFF PASS' || status=1; \
+	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef build/spef_final/slow.spef && \
+	cp $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef build/spef_final/fast.spef || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) measure MEASURE_ODB=$(ECO_ODB) MEASURE_SPEF_DIR=build/spef_final || status=1; \
+	bash flow/antenna_strict.sh $(ECO_RESULTS)/6_final.gds build/antenna || status=1; \
+	exit $$status
 
 # LANDING CHECK
 # CI has the placed database only: the scan flush runs on it
@@ -54,6 +77,16 @@ include flow/flow.mk
 # The kit's antenna deck, counting a diode only where it is already joined
 antenna-strict: $(FLOW_RESULTS)/6_final.gds
 	bash flow/antenna_strict.sh $< build/antenna
+
+# HAND-OFF VIEWS CHECK
+# Port slacks of the views against flat timing of the block (tests/views)
+.PHONY: views-check views-check-selftest
+views-check:
+	VIEWS_DIR=$(VIEWS_DIR) bash tests/views/run.sh
+
+# the same with one output arc slowed by 20%, which must fail
+views-check-selftest:
+	VIEWS_DIR=$(VIEWS_DIR) bash tests/views/run.sh --selftest
 
 # SCAN FLUSH
 # Shift a pattern through every chain of a gate netlist and compare

@@ -39,11 +39,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/FLOO
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/PLACEMENT.mk \
-    $(FLOW_ROOT)/flow/scan_lib.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl
+    $(addprefix $(FLOW_ROOT)/flow/,scan_lib.tcl scan_stitch.tcl sram_regs.tcl sram_regs_free.tcl)
 	$(ORFS) do-place
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/CTS.mk \
-    $(FLOW_ROOT)/flow/post_cts.tcl
+    $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/ROUTING.mk \
@@ -64,8 +64,11 @@ final:     $(FLOW_RESULTS)/6_final.gds
 
 # CHECKS
 # Floorplan and scan targets on the placed database; RIM_CHECK_ODB names another
+# PATHS_ODB=DB for a later database, with the tree's propagated clocks
+PATHS_ODB ?=
 paths: $(FLOW_PLACED_ODB)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/paths.tcl RUN_LOG_NAME_STEM=paths
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/paths.tcl RUN_LOG_NAME_STEM=paths$(if $(PATHS_ODB),_$(basename $(notdir $(PATHS_ODB)))) \
+	  $(if $(PATHS_ODB),RIM_PATHS_ODB=$(abspath $(PATHS_ODB)))
 
 floorplan-check: $(FLOW_PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -87,17 +90,38 @@ eco: $(FLOW_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # HAND-OFF VIEWS
-# Liberty timing model for each corner, each in a session of its own, and the
-# LEF abstract, of VIEWS_ODB (default this variant's final database)
+# Of VIEWS_ODB (default this variant's final database) with VIEWS_SPEF_DIR's
+# CORNER.spef (sign-off's extraction), else the SPEF beside the database.
+# make -j2 views runs two sessions at a time, on two threads each.
+# views/ holds copies of the LEF and Liberty, which sign-off's rebuilt check
+# compares with the ones built here.
 VIEWS_ODB      ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_DIR      ?= $(FLOW_WORK)/views
 VIEWS_SPEF_DIR ?=
-.PHONY: views views-slow views-fast
-views: views-slow views-fast
-views-slow views-fast: views-%:
-	test -f $(VIEWS_ODB)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	  $(if $(VIEWS_SPEF_DIR),VIEWS_SPEF_DIR=$(abspath $(VIEWS_SPEF_DIR)))
+VIEWS_CORNERS   = slow fast
+VIEWS_SDC       = $(foreach m,func shift,$(foreach c,$(VIEWS_CORNERS),views-sdc-$(m)-$(c)))
+
+views_spef = $(abspath $(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$(1).spef,$(basename $(VIEWS_ODB)).spef))
+views_need = test -f $(1) || { echo "views: no $(1)" >&2; exit 1; }
+views_run = $(call views_need,$(VIEWS_ODB)) && $(call views_need,$(call views_spef,$(2))) && \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1) RUN_LOG_NAME_STEM=$(3) \
+  VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SPEF=$(call views_spef,$(2)) \
+  VIEWS_CORNER=$(2) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+.PHONY: views views-slow views-fast views-files $(VIEWS_SDC)
+views: views-slow views-fast $(VIEWS_SDC) views-files
+
+# Constraints, one session for each mode and corner
+$(VIEWS_SDC): views-sdc-%:
+	$(call views_run,views_sdc.tcl,$(lastword $(subst -, ,$*)),views_sdc_$(subst -,_,$*)) VIEWS_MODE=$(firstword $(subst -, ,$*))
+
+# Liberty from the func constraints of its corner; the slow session writes the LEF and netlist too
+views-slow views-fast: views-%: views-sdc-func-%
+	$(call views_run,views.tcl,$*,views_$*)
+
+views-files: views-slow
+	$(call views_need,$(basename $(VIEWS_ODB)).gds)
+	cp $(basename $(VIEWS_ODB)).gds $(VIEWS_DIR)/rim.gds
+	$(foreach c,$(VIEWS_CORNERS),cp $(call views_spef,$(c)) $(VIEWS_DIR)/rim_$(c).spef &&) true
 
 include $(FLOW_ROOT)/flow/measure.mk
