@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck early signoff antenna-strict clean
+.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck resets-selftest long clockgate early signoff antenna-strict clean
 
 all: bench
 
@@ -29,6 +29,18 @@ lanes2:
 # four-state reset check on Icarus (tb/rim_xcheck_tb.sv)
 xcheck:
 	bash tb/run_xcheck.sh
+
+# reset tests fed bad vectors and a wrong release, each of which must fail
+resets-selftest:
+	bash tests/resets/selftest.sh
+
+# 200 chirps from the model on the RTL, outside CI
+long:
+	bash tests/long/run.sh
+
+# flip-flops behind each clock gate and the gates' enable activity
+clockgate:
+	bash tests/clockgate/run.sh
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants

@@ -8,7 +8,10 @@ For a test T:
   T_cfg.hex   32-bit words: [0] n_smp, [1] n_exp, [2] n_ring, [3] end_cycle (every expected output
               and ring reply lies before it), [4] reset_cycle (rising edge at which rst_n goes low
               for a mid-run reset; ffffffff: none), [5] reset_len (core cycles low, >= 14),
-              [6] flags (bit 0: workload run, prints figures), [7] 0.
+              [6] flags (bit 0: workload run, prints figures; bit 1: listed resets, [31:16] their
+              count), [7] 0; then per listed reset: cycle (ffffffff: the initial one), fall_ps after
+              that cycle's rising edge, low_ps, hold (clk edges withheld after the release; [31:30]
+              2 if the ring domain leaves reset first, else 1).
   T_smp.hex   160 bits {cycle[31:0], dat[127:0]}: smp_vld high with smp_dat = dat in that core
               cycle; ascending cycles.
   T_exp.hex   224 bits {chirp[15:0], sample[15:0], arrival[31:0], cycle[31:0], dat[127:0]}:
@@ -86,6 +89,7 @@ class TestSpec:
     noise: float = 40.0
     check: object = None                          # check(test, result) of the test's purpose
     plan: list = None
+    resets: list = None                           # ResetSpec list, the initial reset first
 
 
 # SIGNAL
@@ -250,6 +254,14 @@ class Ring:
     def other_node(self, core_cycle, node, op, addr, data):
         """A frame to another node: passes unchanged, changes no register (Register ring)."""
         return self.frame(core_cycle, op, addr, data, node)
+
+    def at(self, ring_cycle, op, addr, data=0):
+        """A frame to this node from exactly that ring cycle."""
+        if ring_cycle < self.next:
+            raise rm.ModelError("ring frame at %d overlaps the one before (free from %d)" % (ring_cycle, self.next))
+        self.ops.append((ring_cycle, op, addr, data & 0xFFFF))
+        self.next = ring_cycle + (24 if (op, addr) == (1, 0x01) else 6)
+        return ring_cycle
 
     def write(self, core_cycle, addr, data):
         return self.frame(core_cycle, 1, addr, data & 0xFFFF)
@@ -572,13 +584,264 @@ def check_peak_ties(test, result):
                                 % (entry["chirp"].number, entry["outcome"], tied, keys))
 
 
-TESTS = [workload, rotations, spacing, config, detector, lengths, multi, framing, reset, peak]
+# RESET TIMING
+# The bench's time base in ps: clk rises at 10 ns + n * 8.695 ns, ring_clk at 13.1 ns + n * 40 ns,
+# both counted as slots whether or not an edge is withheld.
+
+CLK_PS = 8695
+CLK_FIRST_PS = 10000
+RING_PS = 40000
+RING_FIRST_PS = 13100
+LOW_MIN_PS = 120000
+EDGE_MARGIN_PS = 300
+FALL_CHOICES_PS = (3000, 2000, 5500, 6500, 1000, 7500)
+
+
+@dataclass
+class ResetSpec:
+    cycle: int                       # core cycle whose rising edge rst_n falls after; None: initial reset
+    fall_ps: int                     # after that edge, or from time 0 for the initial reset
+    low_ps: int = LOW_MIN_PS
+    hold: int = 0                    # clk rising edges withheld after the release
+    first: int = 0                   # first core cycle that takes a sample
+    ring_first: int = 0              # first ring cycle that takes a byte
+    ring_leads: bool = False         # the ring domain leaves reset before the core domain
+
+
+def slot_after(t_ps, first_ps, period_ps):
+    return max(0, (t_ps - first_ps) // period_ps + 1)
+
+
+def clear_of_edges(t_ps):
+    """No clock edge of either clock, rising or falling, within EDGE_MARGIN_PS."""
+    for first, half in ((CLK_FIRST_PS, CLK_PS / 2), (RING_FIRST_PS, RING_PS / 2)):
+        d = (t_ps - first) % half
+        if min(d, half - d) < EDGE_MARGIN_PS:
+            return False
+    return True
+
+
+class TimeBase:
+    def __init__(self, initial):
+        self.initial = initial
+        self.clk0 = 0
+        self.ring0 = 0
+        release = self.release(initial.fall_ps + initial.low_ps, initial.hold)
+        self.clk0 = release[0]
+        self.t0 = CLK_FIRST_PS + self.clk0 * CLK_PS
+        self.ring0 = -(-(self.t0 - RING_FIRST_PS) // RING_PS)
+        initial.first, initial.ring_first, initial.ring_leads = self.release(initial.fall_ps + initial.low_ps,
+                                                                             initial.hold)
+        if not clear_of_edges(initial.fall_ps + initial.low_ps):
+            raise rm.ModelError("initial release too near a clock edge")
+
+    def core_ps(self, cycle):
+        return CLK_FIRST_PS + (self.clk0 + cycle) * CLK_PS
+
+    def ring_ps(self, ring_cycle):
+        return RING_FIRST_PS + (self.ring0 + ring_cycle) * RING_PS
+
+    def first_ring_after(self, t_ps):
+        return slot_after(t_ps, RING_FIRST_PS, RING_PS) - self.ring0
+
+    def first_core_after(self, t_ps):
+        return slot_after(t_ps, CLK_FIRST_PS, CLK_PS) - self.clk0
+
+    def release(self, t_rel, hold):
+        """(first core cycle, first ring cycle, ring leads) for a release of rst_n at t_rel: each domain
+        leaves reset after edge e2 and takes its first input at edge e3 (specification, Reset)."""
+        n1 = slot_after(t_rel, CLK_FIRST_PS, CLK_PS) + hold
+        j1 = slot_after(t_rel, RING_FIRST_PS, RING_PS)
+        core_out = CLK_FIRST_PS + (n1 + 1) * CLK_PS
+        ring_out = RING_FIRST_PS + (j1 + 1) * RING_PS
+        return n1 + 2 - self.clk0, j1 + 2 - self.ring0, ring_out < core_out
+
+    def reset(self, cycle, hold=0, low_ps=LOW_MIN_PS):
+        for fall in FALL_CHOICES_PS:
+            t_fall = self.core_ps(cycle) + fall
+            if clear_of_edges(t_fall) and clear_of_edges(t_fall + low_ps):
+                first, ring_first, leads = self.release(t_fall + low_ps, hold)
+                return ResetSpec(cycle, fall, low_ps, hold, first, ring_first, leads)
+        raise rm.ModelError("no fall time in core cycle %d clear of the clock edges" % cycle)
+
+    def reset_after(self, t_ps, **kw):
+        """The reset whose fall is the first one after t_ps."""
+        cycle = self.first_core_after(t_ps) - 1
+        while True:
+            spec = self.reset(cycle, **kw)
+            if self.core_ps(cycle) + spec.fall_ps > t_ps:
+                return spec
+            cycle += 1
+
+
+def reset_burst(n, slope):
+    """A burst the detectors find in the first chirp after a reset, while the floor still falls from
+    its reset value."""
+    return BurstSpec(b0=96 + 7 * (n % 5), length=44 + 5 * (n % 7), slope=slope, amp=15000.0,
+                     gains=tuple(np.roll(np.array(GAIN_REF), n)), phase=0.4 + 0.9 * n)
+
+
+# Committed by the APPLY after each reset, and written by the APPLY that the next reset cuts
+COMMIT_THR = (0x2434, 0x2038, 0x2830, 0x1C3C)
+COMMIT_SLOPE2 = (8300, 8060, 8400, 7950)
+CUT_THR = 0x3C60
+CUT_SLOPE2 = 9000
+RESET_COMMIT_OFFSETS = 16        # core cycles swept from the last byte of the cut APPLY
+RESET_STATUS_OFFSETS = range(-1, 17)   # core cycles swept around the status copy edge
+FIRST_READS = (0x02, 0x00, 0x18, 0x08, 0x15, 0x03)
+
+
+def reset_commit(pkg):
+    """A reset of exactly 120 ns in every core cycle of an APPLY handshake, from the last byte of the
+    APPLY until its acknowledge has crossed back; after each one the first chirp starts in the
+    first cycle that takes a sample and runs on the reset configuration, and a new commit is in force
+    for the second chirp."""
+    tb = TimeBase(ResetSpec(None, 1000))
+    resets = [tb.initial]
+    chirps = []
+    ring = Ring()
+    count = 200
+    cur = tb.initial
+    for n in range(RESET_COMMIT_OFFSETS + 1):
+        first = cur.first
+        ring.at(cur.ring_first, 0, FIRST_READS[n % len(FIRST_READS)])
+        chirps.append(ChirpSpec(S=first, rotation=n % 4, count=count,
+                                bursts=[reset_burst(n, (8192, -5793, 11585, 4096)[n % 4])]))
+        m = n % len(COMMIT_THR)
+        ring.write(first + 400, 0x02, COMMIT_THR[m])
+        ring.write(first + 430, 0x0A, COMMIT_SLOPE2[m])
+        ring.apply(first + 460)
+        ring.read(first + 600, 0x0A)
+        s_b = first + 3680
+        chirps.append(ChirpSpec(S=s_b, rotation=(n + 1) % 4, count=count,
+                                bursts=[BurstSpec(b0=60 + 9 * (n % 6), length=50 + 4 * (n % 9),
+                                                  slope=8192 + 40 * (n % 5), amp=14000.0, phase=1.1 * n,
+                                                  gains=tuple(np.roll(np.array(GAIN_REF), n + 1)))]))
+        if n == RESET_COMMIT_OFFSETS:
+            break
+        done = s_b + rm.slot(count - 1, (n + 1) % 4) + pkg["LATENCY"] + 8
+        ring.write(done, 0x02, CUT_THR)
+        ring.write(done + 30, 0x0A, CUT_SLOPE2)
+        r_apply = ring.apply(done + 60)
+        # the forwarded last byte is checked half a ring cycle before edge r_apply + 4
+        cur = tb.reset_after(tb.ring_ps(r_apply + 4) - RING_PS // 2 + EDGE_MARGIN_PS)
+        cur = tb.reset(cur.cycle + n)
+        resets.append(cur)
+        ring.next = cur.ring_first
+    test = TestSpec("reset_commit", chirps, ring=ring.ops, seed=1313, resets=resets, check=check_reset_commit)
+    return test
+
+
+def check_reset_commit(test, result):
+    """Every chirp is removed; the first after each reset on the reset set, the second on the commit."""
+    reset_cfg = rm.reset_config(rm.parse_pkg())
+    for i, entry in enumerate(result.info):
+        n = i // 2
+        cfg = entry["cfg"]
+        if entry["outcome"] != "removed":
+            raise rm.ModelError("reset_commit chirp %d: %s" % (i, entry["outcome"]))
+        if i % 2 == 0 and cfg != reset_cfg:
+            raise rm.ModelError("reset_commit chirp %d does not run on the reset set" % i)
+        m = n % len(COMMIT_THR)
+        if i % 2 == 1 and (cfg["thr_on"] != COMMIT_THR[m] & 0xFF or cfg["slope"][2] != COMMIT_SLOPE2[m]):
+            raise rm.ModelError("reset_commit chirp %d does not run on the committed set" % i)
+    if len(result.info) != 2 * (RESET_COMMIT_OFFSETS + 1):
+        raise rm.ModelError("reset_commit: %d chirps, planned %d" % (len(result.info), 2 * (RESET_COMMIT_OFFSETS + 1)))
+
+
+def reset_status(pkg):
+    """A reset of exactly 120 ns in every core cycle around a status copy, from the copy edge until
+    the acknowledge has crossed back; then three resets whose release order differs: the ring domain
+    first while clk is stopped, long enough for an APPLY in between, the ring first by one edge, and
+    the core first by the widest margin."""
+    tb = TimeBase(ResetSpec(None, 1000))
+    resets = [tb.initial]
+    chirps = []
+    ring = Ring()
+    count = 150
+    names = ("CHIRPS", "BURSTS0", "BURSTS1", "BURSTS2", "BURSTS3")
+    cur = tb.initial
+    for n, k in enumerate(RESET_STATUS_OFFSETS):
+        first = cur.first
+        ring.at(cur.ring_first, 0, FIRST_READS[n % len(FIRST_READS)])
+        chirps.append(ChirpSpec(S=first, rotation=n % 4, count=count,
+                                bursts=[reset_burst(n + 3, (-8192, 5793, -11585, 8192)[n % 4])]))
+        for j, name in enumerate(names):
+            ring.read(first + 2300 + 30 * j, pkg["A_STATUS0"] + rm.STATUS_NAMES.index(name))
+        # status copies leave on the edges first + 1023 + 1024 m (rim_ring, STATUS_PERIOD)
+        copy = first + 1023 + 2 * 1024
+        cur = tb.reset(copy + k)
+        resets.append(cur)
+        ring.next = max(ring.next, cur.ring_first)
+
+    # ring first, clk stopped: the APPLY waits for the core and its resend
+    first = cur.first
+    ring.at(cur.ring_first, 0, 0x18)
+    chirps.append(ChirpSpec(S=first, count=count, bursts=[reset_burst(40, 8192)]))
+    for j, name in enumerate(rm.STATUS_NAMES[:4]):
+        ring.read(first + 2300 + 30 * j, pkg["A_STATUS0"] + j)
+    end = first + rm.slot(count - 1, 0) + pkg["LATENCY"] + 40
+    cur = tb.reset_after(tb.core_ps(end), hold=90)
+    resets.append(cur)
+    if not cur.ring_leads or tb.ring_ps(cur.ring_first + 16) > tb.core_ps(cur.first - 2):
+        raise rm.ModelError("reset_status: the APPLY is not taken before the core domain leaves reset")
+    ring.next = cur.ring_first
+    ring.at(cur.ring_first, 1, 0x02, 0x2030)
+    ring.at(cur.ring_first + 6, 1, 0x0A, 8500)
+    ring.at(cur.ring_first + 12, 1, 0x01, 1)
+    first = cur.first
+    chirps.append(ChirpSpec(S=first + 400, rotation=1, count=count,
+                            bursts=[BurstSpec(b0=110, length=70, slope=8300, amp=15000.0, phase=0.7)]))
+    end = first + 400 + rm.slot(count - 1, 1) + pkg["LATENCY"] + 40
+
+    # ring first by one edge, then core first by the widest margin
+    for hold, leads in ((None, True), (0, False)):
+        cands = []
+        for c in range(end, end + 12):
+            for h in ((0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10) if hold is None else (hold,)):
+                spec = tb.reset(c, hold=h)
+                gap = (tb.ring_ps(spec.ring_first - 1) - tb.core_ps(spec.first - 1))
+                if spec.ring_leads == leads:
+                    cands.append((abs(gap) if leads else -gap, c, h))
+        _, c, h = min(cands)
+        cur = tb.reset(c, hold=h)
+        resets.append(cur)
+        ring.next = max(ring.next, cur.ring_first)
+        ring.at(cur.ring_first, 0, 0x02)
+        first = cur.first
+        chirps.append(ChirpSpec(S=first, rotation=2, count=count, bursts=[reset_burst(41 + h, -5793)]))
+        for j, name in enumerate(rm.STATUS_NAMES[:4]):
+            ring.read(first + 2300 + 30 * j, pkg["A_STATUS0"] + j)
+        end = first + rm.slot(count - 1, 2) + pkg["LATENCY"] + 40
+    test = TestSpec("reset_status", chirps, ring=ring.ops, seed=1414, resets=resets, check=check_reset_status)
+    return test
+
+
+def check_reset_status(test, result):
+    """Every chirp's burst is found; the chirp after the stopped clk runs on the APPLY made meanwhile."""
+    for i, entry in enumerate(result.info):
+        if not entry["bursts"]:
+            raise rm.ModelError("reset_status chirp %d: no burst found" % i)
+    cfg = result.info[len(RESET_STATUS_OFFSETS) + 1]["cfg"]
+    if cfg["thr_on"] != 0x30 or cfg["slope"][2] != 8500:
+        raise rm.ModelError("reset_status: the APPLY made while clk was stopped is not in force")
+
+
+TESTS = [workload, rotations, spacing, config, detector, lengths, multi, framing, reset, peak,
+         reset_commit, reset_status]
 
 
 # OUTPUT
 
 def build(make, pkg):
     test = make(pkg)
+    if test.resets is not None:
+        samples = render(test)
+        resets = [(r.cycle, r.first) for r in test.resets if r.cycle is not None]
+        result = rm.simulate_resets(samples, test.ring, resets, pkg)
+        if test.check is not None:
+            test.check(test, result)
+        return test, samples, result
     result = tune(test, pkg)
     neg = negations(test, result)
     samples = render(test, neg)
@@ -604,13 +867,20 @@ def files(test, samples, result, pkg):
         if node == pkg["RING_NODE_ID"] and op != 1:
             data = reads[(r, addr)]     # op 0: the value; op 2, 3: its lower bound
         ring.append("%08x%02x%02x%02x%04x" % (r, node, op, addr, data & 0xFFFF))
-    cfg = [len(samples), len(result.outputs), len(ring), result.end_cycle, reset_cycle, reset_len, test.flags, 0]
-    return {
+    flags = test.flags
+    if test.resets:
+        flags |= 2 | len(test.resets) << 16
+    cfg = [len(samples), len(result.outputs), len(ring), result.end_cycle, reset_cycle, reset_len, flags, 0]
+    for r in test.resets or ():
+        cfg += [0xFFFFFFFF if r.cycle is None else r.cycle, r.fall_ps, r.low_ps,
+                r.hold | (2 if r.ring_leads else 1) << 30]
+    data = {
         "cfg": ["%08x" % v for v in cfg],
         "smp": ["%08x%032x" % (c, w) for c, w in samples],
         "exp": ["%04x%04x%08x%08x%032x" % (ch & 0xFFFF, k, a, c, w) for ch, k, a, c, w in result.outputs],
         "ring": ring,
     }
+    return data
 
 
 def summary(test, samples, result):

@@ -1042,6 +1042,77 @@ def simulate(samples, ring_ops=(), reset=None, pkg=None, estimate=True):
     return Result(all_outputs, ring, all_chirps, statuses, all_info, end_cycle)
 
 
+def simulate_resets(samples, ring_ops=(), resets=(), pkg=None, estimate=True):
+    """Any number of resets of both domains. resets: (reset_cycle, first) in ascending order, where
+    rst_n falls after rising edge reset_cycle and first is the first cycle that accepts a sample.
+    A reset of both domains clears every register, so each stretch between resets runs on its own.
+    A ring frame belongs to the stretch in which it starts; it must not meet a reset."""
+    if pkg is None:
+        pkg = parse_pkg()
+    ring_ops = list(ring_ops)
+    cycles = [c for c, _ in samples]
+    if cycles != sorted(cycles) or len(set(cycles)) != len(cycles):
+        raise ModelError("sample cycles must be strictly ascending")
+    stretches = []
+    lo = 0
+    for r_cycle, first in resets:
+        if first - 3 - r_cycle < 14:
+            raise ModelError("reset at %d: first sample at %d is less than 17 cycles later" % (r_cycle, first))
+        if r_cycle <= lo:
+            raise ModelError("reset at %d before the previous one ends" % r_cycle)
+        stretches.append((lo, r_cycle))
+        lo = first
+    stretches.append((lo, None))
+    for (_, r_cycle), (first, _) in zip(stretches, stretches[1:]):
+        if any(r_cycle <= c < first for c in cycles):
+            raise ModelError("sample while the core is in reset (%d to %d)" % (r_cycle, first))
+    eng_min = ENG_MIN_4 * 4 // pkg["LANES"]
+    all_outputs, all_chirps, statuses, all_info, ring = [], [], [], [], []
+    for epoch, (lo, hi) in enumerate(stretches):
+        after = stretches[epoch - 1][1] if epoch else None
+        smp = [s for s in samples if s[0] >= lo and (hi is None or s[0] < hi)]
+        ops = [f for f in ring_ops if (after is None or ring_to_core(f[0]) > after)
+               and (hi is None or ring_to_core(f[0]) < hi)]
+        commits, reads = ring_schedule(ops, pkg)
+        chirps, status, outputs, info = process_epoch(smp, commits[0], pkg, epoch, hi, estimate)
+        if hi is not None:
+            for o in outputs:
+                if abs(o[3] - hi) <= RESET_OUT_MARGIN:
+                    raise AmbiguousTiming("output at %d too close to the reset edge %d" % (o[3], hi))
+            outputs = [o for o in outputs if o[3] < hi]
+        for ring_cycle, op, addr, value, _ in reads:
+            t_read = ring_to_core(ring_cycle + 2)
+            bound = value
+            if isinstance(value, tuple):
+                name = STATUS_NAMES[value[1]]
+                if hi is not None and t_read + STATUS_AFTER >= hi:
+                    raise AmbiguousTiming("status read at ring cycle %d meets the reset" % ring_cycle)
+                eng = name in ("ENG_LAST", "ENG_MAX")
+                settled = status.settled("REMOVED" if eng else name, t_read)
+                bound = (eng_min if settled else 0) if eng else settled
+                value = None if eng else status.at(name, t_read)
+            if op == 0:
+                if value is None:
+                    raise AmbiguousTiming("ring read of 0x%02x at ring cycle %d has no single expected value"
+                                          % (addr, ring_cycle))
+            else:
+                value = bound
+            ring.append((ring_cycle, op, addr, value))
+        all_outputs.extend(outputs)
+        all_chirps.extend(chirps)
+        statuses.append(status)
+        all_info.extend(info)
+    frames = [ring_to_core(frame[0] + 8) for frame in ring_ops]
+    last = max([o[3] for o in all_outputs] + [ring_to_core(r[0] + 8) for r in ring] + frames
+               + [first for _, first in resets] + [0])
+    end_cycle = int(math.ceil(last)) + 200
+    all_outputs.sort(key=lambda o: o[3])
+    for a, b in zip(all_outputs, all_outputs[1:]):
+        if a[3] == b[3]:
+            raise ModelError("two residuals in cycle %d" % a[3])
+    return Result(all_outputs, ring, all_chirps, statuses, all_info, end_cycle)
+
+
 # CONSTANTS REPORT
 
 def constants_report(pkg):

@@ -5,7 +5,8 @@
 //
 // Vector format ($readmemh, one word a line, written by model/gen_vectors.py):
 //   NAME_cfg.hex   8 x 32 bits: n_smp, n_exp, n_ring, end_cycle, reset_cycle (ffffffff: none),
-//                  reset_len (>= 14), flags (bit 0: workload, prints latency figures), 0.
+//                  reset_len (>= 14), flags (bit 0: workload, prints latency figures; bit 1: reset list,
+//                  [31:16] its records), 0. Then four words a listed reset: cycle, fall_ps, low_ps, hold.
 //   NAME_smp.hex   160 bits {cycle[31:0], dat[127:0]}: smp_vld high with smp_dat = dat in that cycle.
 //   NAME_exp.hex   224 bits {chirp[15:0], sample[15:0], arrival[31:0], cycle[31:0], dat[127:0]}:
 //                  res_vld high with res_dat = dat in exactly that cycle; low and zero elsewhere.
@@ -15,8 +16,13 @@
 //                  op 02 reads, prints and fails if the value is below data (a lower bound); op 03
 //                  as op 02 and prints 'FIGURE engine_cycles N'. Other nodes: op 00 (rw = 0) or
 //                  op 01 (rw = 1); data is sent as given and all four bytes must come back unchanged.
+//   Listed resets: rst_n falls fall_ps after the rising edge of core cycle `cycle` and stays low for
+//                  low_ps (>= 120 ns); the next hold[15:0] rising edges of clk after the release are
+//                  withheld. hold[31:30]: 2 the ring domain must leave reset first, 1 the core domain,
+//                  0 either. Cycle ffffffff, first record only: the initial reset, falling at fall_ps.
 //   Core cycle 0 is the third rising edge of clk after the initial release of rst_n; ring cycle 0
-//   is the first rising edge of ring_clk at or after it.
+//   is the first rising edge of ring_clk at or after it. Core cycles count clk periods, withheld
+//   edges included.
 //
 // Cycle convention: a port value "in core cycle c" is the value at the port just before
 // rising edge c of clk, the edge at which the receiving register takes it. The bench drives
@@ -30,6 +36,7 @@ module rim_tb;
   localparam int MAX_SMP   = 131072;  // 256 full chirps
   localparam int MAX_EXP   = 131072;
   localparam int MAX_RING  = 8192;
+  localparam int MAX_RST   = 256;
   localparam int MAX_SHOWN = 10;      // mismatches printed per kind
 
   // TIMING
@@ -40,6 +47,7 @@ module rim_tb;
   localparam int  RST_INIT_CYC   = 20;     // clk cycles of initial reset after the port checks start (222 ns low in all)
   localparam real RST_MIN_NS     = 160.0;  // release no earlier: four ring_clk periods, minimum 120 ns (specification, Reset)
   localparam int  RST_LEN_MIN    = 14;     // shortest mid-run reset, core cycles (vector format)
+  localparam int  RST_LOW_MIN_PS = 120000; // minimum low time of a listed reset (specification, Reset)
   localparam int  SYNC_EDGES     = 3;      // first edge that can capture after release is e3 (specification, Reset)
   localparam int  WATCHDOG_CYC   = 20000;  // core cycles beyond end_cycle before a run counts as hung
 
@@ -86,10 +94,11 @@ module rim_tb;
   );
 
   // VECTORS (vector format: cfg, smp, exp, ring)
-  logic [31:0]  cfg_mem  [8];
+  logic [31:0]  cfg_mem  [8 + 4 * MAX_RST];
   logic [159:0] smp_mem  [MAX_SMP];
   logic [223:0] exp_mem  [MAX_EXP];
   logic [71:0]  ring_mem [MAX_RING];
+  logic [127:0] rst_mem  [MAX_RST];
 
   string  test_name = "";
   string  vec_dir   = "tb/vectors";
@@ -102,6 +111,8 @@ module rim_tb;
   longint reset_len = 0;
   bit     has_reset = 1'b0;
   bit     workload = 1'b0;
+  longint n_rst = 0;
+  bit     rst_init = 1'b0;   // the first listed reset is the initial one
 
   function automatic longint smp_cycle(longint i);
     return longint'(smp_mem[i][159:128]);
@@ -131,6 +142,22 @@ module rim_tb;
     return ring_mem[i][39:32] == NODE_ID;
   endfunction
 
+  function automatic longint rst_cycle(longint i);
+    return longint'(rst_mem[i][127:96]);
+  endfunction
+
+  function automatic real rst_fall_ns(longint i);
+    return real'(rst_mem[i][95:64]) / 1000.0;
+  endfunction
+
+  function automatic real rst_low_ns(longint i);
+    return real'(rst_mem[i][63:32]) / 1000.0;
+  endfunction
+
+  function automatic int rst_hold(longint i);
+    return int'(rst_mem[i][15:0]);
+  endfunction
+
   // TIME BASE
   longint clk_rise_n  = 0;     // rising edges of clk so far (index of the next one)
   longint ring_rise_n = 0;     // rising edges of ring_clk so far
@@ -140,6 +167,9 @@ module rim_tb;
   bit     t0_known = 1'b0;
   bit     chk_en   = 1'b0;     // reset has acted: port assertions may judge
   bit     run_done = 1'b0;
+  int     clk_hold = 0;        // rising edges of clk still to be withheld
+  event   clk_rise_ev;         // every clk period, edge withheld or not
+  event   clk_fall_ev;
 
   // RESET SYNCHRONISER TIMING (specification, Reset)
   // *_live is high after an edge at which the domain's registers can capture (e3 or later).
@@ -147,6 +177,8 @@ module rim_tb;
   bit          core_live = 1'b0;
   int unsigned ring_rel  = 0;
   bit          ring_live = 1'b0;
+  real         core_out_t = 0.0;   // time at which each domain last left reset (edge e2)
+  real         ring_out_t = 0.0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,6 +186,7 @@ module rim_tb;
       core_live = 1'b0;
     end else begin
       if (core_rel < SYNC_EDGES) core_rel++;
+      if (core_rel == SYNC_EDGES - 1) core_out_t = $realtime;
       core_live = (core_rel >= SYNC_EDGES);
     end
   end
@@ -164,6 +197,7 @@ module rim_tb;
       ring_live = 1'b0;
     end else begin
       if (ring_rel < SYNC_EDGES) ring_rel++;
+      if (ring_rel == SYNC_EDGES - 1) ring_out_t = $realtime;
       ring_live = (ring_rel >= SYNC_EDGES);
     end
   end
@@ -185,6 +219,8 @@ module rim_tb;
   longint n_ring_done = 0;   // frames whose four bytes have come back
   longint n_assert    = 0;
   longint n_vec_err   = 0;
+  longint n_ring_lead = 0;   // listed resets left by the ring domain first
+  longint n_core_lead = 0;
 
   // ASSERTIONS (ports only)
   a_res_quiet_in_reset : assert property (@(negedge clk) disable iff (!chk_en) !core_live |-> !res_vld)
@@ -215,7 +251,7 @@ module rim_tb;
   task automatic load_vectors();
     string base;
     base = {vec_dir, "/", test_name};
-    for (int i = 0; i < 8; i++) cfg_mem[i] = 32'hdead_beef;
+    for (int i = 0; i < 8 + 4 * MAX_RST; i++) cfg_mem[i] = 32'hdead_beef;
     $readmemh({base, "_cfg.hex"}, cfg_mem);
     if (cfg_mem[7] != 32'd0) begin
       vec_error($sformatf("%s_cfg.hex is missing or malformed (word 7 is %08h, not 0)", base, cfg_mem[7]));
@@ -229,8 +265,9 @@ module rim_tb;
     reset_cycle = has_reset ? longint'(cfg_mem[4]) : -1;
     reset_len   = longint'(cfg_mem[5]);
     workload    = cfg_mem[6][0];
-    if (n_smp > MAX_SMP || n_exp > MAX_EXP || n_ring > MAX_RING) begin
-      vec_error($sformatf("vector set exceeds the bench capacity (%0d, %0d, %0d words)", n_smp, n_exp, n_ring));
+    n_rst       = cfg_mem[6][1] ? longint'(cfg_mem[6][31:16]) : 0;
+    if (n_smp > MAX_SMP || n_exp > MAX_EXP || n_ring > MAX_RING || n_rst > MAX_RST) begin
+      vec_error($sformatf("vector set exceeds the bench capacity (%0d, %0d, %0d, %0d words)", n_smp, n_exp, n_ring, n_rst));
       return;
     end
     if (has_reset && reset_len < RST_LEN_MIN) begin
@@ -261,7 +298,16 @@ module rim_tb;
         vec_error($sformatf("%s_ring.hex does not hold %0d words", base, n_ring));
       end
     end
+    if (n_rst > 0) begin
+      if (cfg_mem[8 + 4 * n_rst - 1] == 32'hdead_beef || (n_rst < MAX_RST && cfg_mem[8 + 4 * n_rst] != 32'hdead_beef)) begin
+        vec_error($sformatf("%s_cfg.hex does not hold %0d listed resets", base, n_rst));
+      end
+      for (longint i = 0; i < n_rst; i++) begin
+        rst_mem[i] = {cfg_mem[8 + 4 * i], cfg_mem[9 + 4 * i], cfg_mem[10 + 4 * i], cfg_mem[11 + 4 * i]};
+      end
+    end
     if (n_vec_err != 0) return;
+    rst_init = (n_rst > 0) && (rst_mem[0][127:96] == 32'hffff_ffff);
     // ORDER AND RANGE
     for (longint i = 0; i < n_smp; i++) begin
       if (i > 0 && smp_cycle(i) <= smp_cycle(i - 1)) vec_error($sformatf("sample word %0d: cycle %0d not after %0d", i, smp_cycle(i), smp_cycle(i - 1)));
@@ -278,6 +324,12 @@ module rim_tb;
       if (!ring_own(i) && ring_mem[i][31:24] > OP_WRITE) vec_error($sformatf("ring word %0d: op %02h to node %02h", i, ring_mem[i][31:24], ring_mem[i][39:32]));
       if (ring_mem[i][23] != 1'b0) vec_error($sformatf("ring word %0d: address %02h above 7 bits", i, ring_mem[i][23:16]));
     end
+    for (longint i = 0; i < n_rst; i++) begin
+      if (rst_mem[i][63:32] < RST_LOW_MIN_PS) vec_error($sformatf("reset word %0d: low for %0d ps, below %0d", i, rst_mem[i][63:32], RST_LOW_MIN_PS));
+      if (i > 0 && rst_mem[i][127:96] == 32'hffff_ffff) vec_error($sformatf("reset word %0d: only the first can be the initial reset", i));
+      if (i > (rst_init ? 1 : 0) && rst_cycle(i) <= rst_cycle(i - 1)) vec_error($sformatf("reset word %0d: cycle %0d not after %0d", i, rst_cycle(i), rst_cycle(i - 1)));
+      if (!(i == 0 && rst_init) && rst_cycle(i) > end_cycle) vec_error($sformatf("reset word %0d: cycle %0d after end_cycle %0d", i, rst_cycle(i), end_cycle));
+    end
   endtask
 
   // CLOCKS
@@ -285,10 +337,13 @@ module rim_tb;
   task automatic run_clk();
     forever begin
       #(CLK_FIRST_NS + real'(clk_rise_n) * period_ns - $realtime);
-      clk = 1'b1;
+      if (clk_hold > 0) clk_hold--;
+      else clk = 1'b1;
       clk_rise_n++;
+      -> clk_rise_ev;
       #(CLK_FIRST_NS + (real'(clk_rise_n - 1) + 0.5) * period_ns - $realtime);
       clk = 1'b0;
+      -> clk_fall_ev;
     end
   endtask
 
@@ -524,6 +579,9 @@ module rim_tb;
         $display("FIGURE latency_max_cycles %0d", lat_max);
       end
     end
+    if (n_rst > 0) begin
+      $display("RESETS %0d listed: the ring domain left reset first in %0d, the core domain in %0d", n_rst, n_ring_lead, n_core_lead);
+    end
     pass = (n_mis == 0) && (n_ring_mis == 0) && (n_assert == 0) && (n_vec_err == 0);
     $display("SUMMARY test %s: %0d outputs checked (%0d residuals), %0d mismatches; %0d ring frames, %0d ring replies checked, %0d against a lower bound, %0d frames to other nodes forwarded, %0d ring mismatches; %0d assertion failures, %0d vector errors",
              test_name, n_checked, n_exp, n_mis, n_ring, n_ring_rd, n_ring_pr, n_ring_fw, n_ring_mis, n_assert, n_vec_err);
@@ -541,6 +599,37 @@ module rim_tb;
     $display("BENCH FAIL");
     $finish;
     @(never_ev);
+  endtask
+
+  // LISTED RESETS after core cycle 0
+  task automatic run_resets();
+    real t_fall;
+    if (rst_init) release_order(0);
+    for (longint i = rst_init ? 1 : 0; i < n_rst; i++) begin
+      t_fall = t_cyc0 + real'(rst_cycle(i)) * period_ns + rst_fall_ns(i);
+      if (t_fall < $realtime) begin
+        vec_error($sformatf("reset word %0d: falls at %0.3f ns, before the previous reset ends", i, t_fall));
+        continue;
+      end
+      #(t_fall - $realtime);
+      rst_n = 1'b0;
+      #(rst_low_ns(i));
+      rst_n = 1'b1;
+      clk_hold = rst_hold(i);
+      release_order(i);
+    end
+  endtask
+
+  // ORDER in which the domains leave reset, against the record's hold[31:30]
+  task automatic release_order(longint i);
+    bit ring_first;
+    wait (core_rel >= SYNC_EDGES - 1 && ring_rel >= SYNC_EDGES - 1);
+    ring_first = (ring_out_t < core_out_t);
+    if (ring_first) n_ring_lead++;
+    else n_core_lead++;
+    if ((rst_mem[i][31:30] == 2'd2 && !ring_first) || (rst_mem[i][31:30] == 2'd1 && ring_first)) begin
+      vec_error($sformatf("reset word %0d: the %s domain left reset first, not as the vectors require", i, ring_first ? "ring" : "core"));
+    end
   endtask
 
   // WATCHDOG
@@ -574,23 +663,37 @@ module rim_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = PERIOD_DEF_NS;
     if (period_ns <= 0.0) abort_run("VECTOR ERROR: +period_ns must be positive");
     load_vectors();
+    for (longint i = rst_init ? 1 : 0; i < n_rst; i++) begin
+      if (rst_fall_ns(i) >= period_ns) vec_error($sformatf("reset word %0d: fall_ps beyond one clk period", i));
+    end
     if (n_vec_err != 0) abort_run("VECTOR ERROR: vectors not usable");
-    $display("rim_tb: test %s, %0d samples, %0d residuals, %0d ring frames, end cycle %0d, clk %0.3f ns%s",
+    $display("rim_tb: test %s, %0d samples, %0d residuals, %0d ring frames, end cycle %0d, clk %0.3f ns%s%s",
              test_name, n_smp, n_exp, n_ring, end_cycle, period_ns,
-             has_reset ? $sformatf(", reset at cycle %0d for %0d cycles", reset_cycle, reset_len) : "");
+             has_reset ? $sformatf(", reset at cycle %0d for %0d cycles", reset_cycle, reset_len) : "",
+             (n_rst > 0) ? $sformatf(", %0d listed resets", n_rst) : "");
     fork
       run_clk();
       run_ring_clk();
     join_none
     // INITIAL RESET: asserted by a falling edge, released mid-cycle between edges e0 and e1
-    #1;
-    rst_n = 1'b0;
-    wait (clk_rise_n >= 2 && ring_rise_n >= 2);
-    chk_en = 1'b1;
-    repeat (RST_INIT_CYC) @(negedge clk);
-    while ($realtime < RST_MIN_NS) @(negedge clk);
-    rst_n = 1'b1;
-    clk0_n = clk_rise_n + 2;   // the next rising edge is e1; core cycle 0 is e3
+    if (rst_init) begin
+      #(rst_fall_ns(0));
+      rst_n = 1'b0;
+      wait (clk_rise_n >= 2 && ring_rise_n >= 2);
+      chk_en = 1'b1;
+      #(rst_fall_ns(0) + rst_low_ns(0) - $realtime);
+      rst_n = 1'b1;
+      clk_hold = rst_hold(0);
+    end else begin
+      #1;
+      rst_n = 1'b0;
+      wait (clk_rise_n >= 2 && ring_rise_n >= 2);
+      chk_en = 1'b1;
+      repeat (RST_INIT_CYC) @(clk_fall_ev);
+      while ($realtime < RST_MIN_NS) @(clk_fall_ev);
+      rst_n = 1'b1;
+    end
+    clk0_n = clk_rise_n + clk_hold + 2;   // the next rising edge is e1, after the withheld ones; core cycle 0 is e3
     t_cyc0 = CLK_FIRST_NS + real'(clk0_n) * period_ns;
     ring0_n = longint'($ceil((t_cyc0 - CLK_FIRST_NS - RING_PHASE_NS) / RING_PERIOD_NS - 1.0e-9));
     t0_known = 1'b1;
@@ -600,15 +703,16 @@ module rim_tb;
     fork
       run_ring();
       run_watchdog();
+      run_resets();
     join_none
     // CYCLE LOOP: at the falling edge before rising edge c
     for (c = clk_rise_n - clk0_n; c <= end_cycle; c++) begin
       if (has_reset && c == reset_cycle + reset_len + 1) rst_n = 1'b1;   // released after edge reset_cycle + reset_len
       drive_sample(c);
       if (c >= 0) check_output(c);
-      @(posedge clk);
+      @(clk_rise_ev);
       if (has_reset && c == reset_cycle) rst_n <= 1'b0;                  // non-blocking: edge reset_cycle is taken first
-      @(negedge clk);
+      @(clk_fall_ev);
     end
     finish_run();
   end
