@@ -65,7 +65,7 @@ are those of the first review; R2 numbers are the cases of the second.
      - medium
      - Fixed windows of 8, 16 or 32 samples chosen by burst length, each with
        its constant inverse matrix, clamped inside the burst.
-     - Newton window study; bench ``lengths`` (passes)
+     - Block plan, Newton window (model/study.py); bench ``lengths`` (passes)
    * - DR-7
      - ``set_max_delay -datapath_only`` stops OpenSTA, leaving crossings
        unbounded.
@@ -128,7 +128,7 @@ are those of the first review; R2 numbers are the cases of the second.
      - high
      - Estimate and subtract over the interfered range [istart, iend]; the
        lag margins pass as received.
-     - Newton window study, before and after tables (passes: 8 to 16 dB
+     - Block plan, Newton window (model/study.py), before and after tables (passes: 8 to 16 dB
        median)
    * - P-2
      - Dechirp referred to the segment start puts a matching trial's tone
@@ -168,10 +168,10 @@ are those of the first review; R2 numbers are the cases of the second.
        times the noise magnitude is not detected with the reset thresholds.
      - medium
      - None in the design; THR_ON and FLOOR_SHIFT are programmable.
-     - Newton window study, detection table (open, listed)
+     - Block plan, Newton window (model/study.py), detection table (open, listed)
    * - P-8
      - Interferer slopes midway between points of the reset grid start
        Newton more than half a turn off for bursts of 64 samples and more.
      - medium
      - None in the design; a denser grid can be programmed.
-     - Newton window study, slope table (open, listed)
+     - Block plan, Newton window (model/study.py), slope table (open, listed)

@@ -1,105 +1,123 @@
-================================
-Floorplan, clocking and power
-================================
+==========
+Block plan
+==========
 
 The engine is one flat block, ``rim``, in a strip between the decimation
-filters (north) and the range FFT (south). This note derives the outline, the
-macro and pin places, the clock and power structure, and the timing budgets
-that the flow scripts in ``flow/`` implement. The function is in the
-specification (Potomac-RIM interference mitigation engine); the ports and
-their budgets are in the block interface note.
+filters to the north and the range FFT to the south. It holds eight SRAM
+macros, a stream of 128-bit samples that enters on the north edge and leaves
+on the south edge, and an engine in the channel between the macros. The sizes
+and margins below follow from the Statement of Work and the frozen RTL, and
+the flow scripts implement them. The function is defined in the specification
+(Potomac-RIM interference mitigation engine), and the ports and their budgets
+in the block interface note.
 
 Outline
 =======
 
 The outline follows from the cell area at the Statement of Work's starting
-utilisation of 47% and an aspect of 4:1 (Physical Requirements):
+utilisation of 47% and an aspect of 4:1 (Physical Requirements)::
 
-    core area = (standard-cell area + macro area) / 0.47, width = 4 x height
+    core area = (standard-cell area + macro area) / 0.47
+    width     = 4 x height
 
-=========================================  =================  ==================
-Item                                       Plan               Run P1
-=========================================  =================  ==================
-standard-cell area after scan replacement  0.62 mm2           1.786 mm2
-macro area (4 x 150,100 + 4 x 96,270 um2)  0.985 mm2          0.985 mm2
-core                                       3,700 x 920 um     4,853.76 x 1,213.38 um
-=========================================  =================  ==================
+=========================================  ==========  ====================  ====================
+Item                                       Plan        Run P1                RTL freeze, run P4
+=========================================  ==========  ====================  ====================
+standard cells after scan replacement      0.62 mm2    1.786 mm2             1.570 mm2
+macros (4 x 150,100 + 4 x 96,270 um2)      0.985 mm2   0.985 mm2             0.985 mm2
+core, um                                   3,700 x     4,853.76 x 1,213.38   4,656.96 x 1,164.24
+                                           920
+die, um                                    -           -                     4,672.32 x 1,179.36
+=========================================  ==========  ====================  ====================
 
-``flow/outline.tcl`` computes the core from ``RIM_CELL_AREA_UM2`` and rounds it
-to whole rows and sites; the die adds two rows of margin on each side. The
-outline is fixed at RTL freeze from the frozen cell area.
+The core is rounded to whole rows and sites. The die adds two rows (7.56 um)
+above and below the core and 7.68 um at each end for the pins' escape. The
+outline was fixed at RTL freeze from run P4's cell area and has not changed
+since. Run P5 placed 1,908,620 um2 of standard cells in it, a utilisation of
+53.38% with the macros (``make measure``).
 
 Macros
 ======
 
 The eight SRAMs sit in two rows along the long edges, so that the logic fills
-one open channel between them and no signal has to cross a macro: the macros
+one open channel between them and no signal has to cross a macro. The macros
 block Metal1 to Metal4, and Metal5 runs only horizontally.
 
-====================  ===========  ============  =================================
-Macros                Edge         Orientation   Pins
-====================  ===========  ============  =================================
-west raw set A, B     west end     R0 / MX       face the channel (down / up)
-bank 0, 1             north, centre  R0          face the channel
-bank 2, 3             south, centre  MX          face the channel
-east raw set A, B     east end     R0 / MX       face the channel
-====================  ===========  ============  =================================
+====================  ==============  ===========  ====================
+Macros                Column          Orientation  Pins
+====================  ==============  ===========  ====================
+west raw set A, B     west end        R0 / MX      face the channel
+bank 0, 2             left of centre  R0 / MX      face the channel
+bank 1, 3             right of        R0 / MX      face the channel
+                      centre
+east raw set A, B     east end        R0 / MX      face the channel
+====================  ==============  ===========  ====================
 
-Each raw port's two macros face each other across its own logic; the four
-banks face the butterflies across the centre channel, so the 128-bit
-permutation each way stays inside the channel. Macros are flush with the core
-edge, on the manufacturing grid, with a 20 um keep-out on the edges that face
-logic (no rows under a macro or its keep-out). ``flow/plan.tcl`` finds each
-macro by instance path and master.
+R0 is the top row and MX the bottom row. Each raw port's two macros face each
+other across its own logic, and the four banks face the butterflies across
+the centre channel, so the 128-bit permutation each way stays inside the
+channel. Macros are flush with the core edge, on the manufacturing grid, with
+a 20 um keep-out on the edges that face logic. No rows lie under a macro or
+its keep-out.
 
-The gaps between the raw macros and the banks (north and south) carry the
-sample and residual pins. With the P1 core, each gap is about 540 um wide.
+The two raw macros (784.48 um wide) and the two bank columns (702.83 um) leave
+three equal gaps along each long edge for the bus pins. At the frozen core
+each gap is::
+
+    (4,656.96 - 2 x 784.48 - 2 x 702.83) / 3 = 560.8 um
+
+of which 520.8 um lies outside the keep-outs. The floorplan stops if a gap
+falls below 200 um.
 
 Pins
 ====
 
-======================  ======  =============================================
+======================  ======  ===================================================
 Ports                   Edge    Place
-======================  ======  =============================================
+======================  ======  ===================================================
 ``smp_dat[63:0]``       north   west gap, over the west raw port
+``smp_vld``             north   centre gap, between the bank columns
 ``smp_dat[127:64]``     north   east gap, over the east raw port
-``smp_vld``             north   centre
-``res_dat``, res_vld    south   mirrored as the sample bus
-clocks, reset, ring in  west    centre of the edge
-test inputs, scan_in    west    either side of the clocks, chain order
-ring out, scan_out      east    centre of the edge
-======================  ======  =============================================
+``res_*``               south   mirrored from the sample bus
+ring in, clocks, reset  west    between the raw macros, test controls beside the
+and test controls               reset, ``scan_in[3:0]`` below and ``scan_in[7:4]`` above
+ring out                east    between the raw macros, ``scan_out[3:0]`` below and
+                                ``scan_out[7:4]`` above
+======================  ======  ===================================================
 
-Signals route on Metal2 to Metal5 (Metal1 for cell pins); pins are on Metal2
-and Metal3. TopMetal2 is left to the SoC.
+Pins are on Metal2 on the north and south edges and on Metal3 on the east and
+west edges, spread evenly over their interval and centred on routing tracks.
+The scan pins stand in chain order from the bottom up, as the chains are
+stitched in bands. Signals route on Metal2 to Metal5, with Metal1 for cell
+pins. TopMetal2 is left to the SoC.
 
 Clocks
 ======
 
-``clk`` enters on the west edge and reaches every register and all eight
-macros; ``ring_clk`` serves only the ring node beside the west edge. The
-tree is built by CTS with clusters of at most 8 sinks (the kit's fanout limit
-of 8 binds on clock nets too). The port registers at the four bus gaps lie up
-to 2.4 mm from the clock entry, so their arrival must stay within 500 ps of
-the mean register arrival (the sign-off limit with macros is 3% of the period
-or 500 ps).
+``clk`` enters on the west edge and reaches the core registers and the eight
+macros. ``ring_clk`` serves only the ring node beside the west edge. CTS
+builds the trees with clusters of at most 8 sinks, because the kit's fanout
+limit of 8 binds on clock nets too. The port registers at the four bus gaps
+lie up to 2.4 mm from the clock entry. Their arrival must stay within 500 ps
+of the mean register arrival, which is the sign-off limit for a block with
+macros (3% of the period or 500 ps).
 
-After the tree the sign-off SDC is read again with ``::clock_tree_built``, the
-port budgets move to the measured mean arrival, and setup and hold are
-repaired at both corners. SRAM inputs get 0.40 ns of extra hold margin
+After the tree the sign-off SDC is read again with ``::clock_tree_built``, so
+the port budgets move to the measured mean arrival, and setup and hold are
+repaired at both corners. SRAM inputs get 0.40 ns of extra hold margin,
 because their hold at the slow corner (about 1.0 ns on data and mask of the
 512x64) exceeds that at the fast corner (design review DR-8).
 
 Modes
 =====
 
-=======  ==================  =========================================================
-Mode     Clocks              Case analysis
-=======  ==================  =========================================================
-func     clk 8.695 ns,       ``scan_en`` = 0, ``test_mode`` = 0
-         ring_clk 40 ns
-shift    both 40 ns          ``scan_en`` = 1, ``test_mode`` = 1
-=======  ==================  =========================================================
+=======  ==========================  ======================================
+Mode     Clocks                      Case analysis
+=======  ==========================  ======================================
+func     clk 8.695 ns, ring_clk      ``scan_en`` = 0, ``test_mode`` = 0
+         40 ns
+shift    both 40 ns                  ``scan_en`` = 1, ``test_mode`` = 1
+=======  ==========================  ======================================
 
 The flow times the functional periods with ``scan_en`` and ``test_mode``
 free, so that shift paths get hold repair too. Crossings between the clocks
@@ -109,26 +127,80 @@ path on the same paths (design review DR-7).
 Scan
 ====
 
-Every flip-flop is replaced by its scan twin before the power grid is built
-(the replacement fails on a flop without a twin). After global placement the
-flops are stitched by location into seven chains on ``clk`` of equal length
-(2,060 flops each in P1) and one on ``ring_clk``; no chain ends on a
-synchroniser's first stage.
+Each flip-flop is replaced by its scan twin before the power grid is built,
+and the replacement fails on a flop without a twin. After global placement
+the flops are stitched by location into seven chains on ``clk`` of equal
+length and one on ``ring_clk``. No chain ends on the first stage of a
+synchroniser. Run P5 has 1,886 or 1,887 flops in each ``clk`` chain and 630
+in the ``ring_clk`` chain.
 
 Power
 =====
 
-======================  =========  ============  ==========================
-Layer                   Direction  Width, pitch  Role
-======================  =========  ============  ==========================
-Metal1                  rails      0.44 um       cell rows
-Metal5                  horizontal 1.6 um, 25.2  over every macro, to its
-                                                 Metal4 supply pins
-TopMetal1               vertical   2.2 um, 75.6  block supply pins, straps
-======================  =========  ============  ==========================
+======================  ==========  ==============  ===============================
+Layer                   Direction   Width, pitch    Role
+======================  ==========  ==============  ===============================
+Metal1                  rails       0.44 um         cell rows
+Metal5                  horizontal  1.6 um, 25.2    over each macro, to its Metal4
+                                    um              supply pins
+TopMetal1               vertical    2.2 um, 75.6    block supply pins, straps
+                                    um
+======================  ==========  ==============  ===============================
 
-Metal5 straps run only over the macros: across the logic they run parallel to
-the Metal1 rails and pdngen rejects them (PDN-0179). Static IR drop is limited
-to 3% per rail; the SoC's own grid above the block adds its drop to the
-block's, so the block is held to its 3% with the supply fed at its TopMetal1
-pins.
+Metal5 straps run only over the macros. Across the logic they would run
+parallel to the Metal1 rails, and pdngen rejects them (PDN-0179). The 25.2 um
+pitch puts two crossings of each net over the 39 um ``VDD!`` and 84 um
+``VDDARRAY!`` pin sections of the macros. The macro grid has no halo, because
+a halo also strips the Metal1 via stacks of the first rail beyond the
+keep-out and leaves that rail fed from one end.
+
+Static IR drop is limited to 3% per rail. The SoC's grid above the block adds
+its drop to the block's, so the block is held to 3% with the supply fed at its
+TopMetal1 pins.
+
+Newton window
+=============
+
+The Newton iterations fit the interferer's phase over a window of N samples
+that lies inside the interfered range of Li samples. Each N needs its own
+constant inverse matrix (specification, Newton iterations), so only a few
+lengths are used. The specification's rule takes N = 32 from Li = 32, 24 from
+Li = 24, 16 from Li = 16, and 8 below.
+
+The lengths were chosen on the bit-exact model (``python3 model/study.py``).
+The run places one interferer of 2 to 127 samples in a 512-sample chirp
+with three target tones and 40 LSB rms of noise per component, at amplitudes
+8000 and 16000, with slopes on the reset grid, midway between its points and
+below it.
+It gives 2,640 cases, of which 2,012 reach the engine. Suppression is the
+interference power over ``[start, end]`` before the engine over that after
+it, as median and 10th percentile in dB:
+
+=======  =====  =======  =======  =======  =======  =======
+Li       cases  N = 8    N = 16   N = 24   N = 32   rule
+=======  =====  =======  =======  =======  =======  =======
+8-15     435    8 / 5    -        -        -        8 / 5
+16-23    292    10 / 6   10 / 6   -        -        10 / 6
+24-31    285    8 / 2    13 / 7   14 / 11  -        14 / 11
+32-39    229    7 / 1    12 / 5   15 / 7   15 / 11  15 / 11
+40-63    398    3 / 0    12 / 5   14 / 2   13 / 1   13 / 1
+64-95    216    1 / 0    4 / 1    13 / 0   14 / 0   14 / 0
+96-128   157    0 / 0    1 / 0    3 / 0    10 / 0   10 / 0
+=======  =====  =======  =======  =======  =======  =======
+
+From the table:
+
+* Below Li = 16 only N = 8 fits.
+* From Li = 16, N = 16 matches N = 8 on all slopes and gains 1 dB in the
+  worst decile on grid slopes (10 / 7 against 10 / 6).
+* From Li = 24, N = 24 gains 1 dB median and 4 dB worst decile over N = 16.
+* From Li = 32, N = 32 keeps 15 / 11 where N = 24 drops to 15 / 7, so the
+  step to 32 is taken at Li = 32 and not later.
+* From Li = 64, N = 32 is needed. N = 24 loses 1 to 7 dB median. A window of
+  48, run in the model only, gains 1 to 2 dB median on grid slopes but loses
+  5 to 10 dB on all slopes, so 32 is the longest window.
+
+The worst decile from Li = 40 is set by the slopes midway between grid points,
+not by the window. On grid slopes alone the rule gives 14 / 9, 16 / 13 and
+16 / 10 dB in the three longest bands. The midpoint slopes are a known
+weakness of the reset grid (design review P-8).

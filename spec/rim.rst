@@ -351,7 +351,7 @@ Window
 
 The fit window has N = 32 samples if L >= 32, 24 if L >= 24, 16 if L >= 16,
 else 8 (L >= 8 for every job), so short single bursts are still removed
-(second review case 2; N chosen by the model study, Newton window study). The
+(second review case 2; N chosen by the model study, Block plan, Newton window). The
 coarse start is ``t0 = start + ctr - m_s * 2^12 / K_c``; in integers::
 
     q = sign(m_s*K_c) * ((2*|m_s|*4096 + |K_c|) div (2*|K_c|)),  0 if K_c = 0,
