@@ -20,7 +20,7 @@ vectors-check: vectors
 
 # SIGN-OFF GROUPS WHILE WORKING
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # two-lane build against the model's two-lane vectors (design review DR-2)
 lanes2:
@@ -79,8 +79,17 @@ signoff: final
 	exit $$status
 
 # LANDING CHECK
-# CI has the placed database only: the scan flush runs on it
-ci: model-test vectors-check bench function lanes2 xcheck place floorplan-check early
+# CI has the placed database only: the scan flush runs on it. make -j4 ci runs
+# the simulations beside placement (8 threads, plus 4 for function). The
+# benches wait for vectors-check, which rewrites tb/vectors.
+.PHONY: ci-sim ci-flow
+ci: ci-sim ci-flow
+
+ci-sim: model-test vectors-check
+	$(MAKE) bench function lanes2 xcheck
+
+ci-flow: place
+	$(MAKE) floorplan-check early
 	$(MAKE) scan-flush SCAN_ODB=$(FLOW_PLACED_ODB)
 
 include flow/flow.mk
