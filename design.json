@@ -62,7 +62,9 @@
       "+test=multi",
       "+test=framing",
       "+test=reset",
-      "+test=peak"
+      "+test=peak",
+      "+test=reset_commit",
+      "+test=reset_status"
     ],
     "timescale": "1ns/1ps"
   },

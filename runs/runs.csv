@@ -11,3 +11,8 @@ P5,891cdbc,groute,-0.02,-0.02,0 violations,0,,,,,from P4's clock-tree database; 
 P5,891cdbc,route,,,,,0,,,,detailed route to 0 violations in 7 iterations; 23 antenna diodes and a second pass to 0; about 40 min at 8 threads
 P5,891cdbc,final,0.33,0.00,,,0,110508,1908620,4656.96x1164.24,flow's own extraction (nominal RC); GDS 6_final.gds; utilisation 53.38%; sign-off: setup -0.097 ns at slow, hold -0.022 ns at fast, 21 capacitance pins
 P5e,c68ded5,eco,0.061,0.00,0.050,,0,,,,make eco on P5 with sign-off's SPEFs: 30 split buffers, 5 upsized, 66 hold buffers, 709 nets routed again; second round 9 diodes, 0 router and 0 antenna violations; slack on sign-off's parasitics before re-extraction
+P6,001cf0e,place,,,,,,,,,read-data registers at the SRAM pins; raw SRAM read +1.31 ns at placement (make paths); global placement 6 min
+P6,001cf0e,cts,0.12,,0.08,,,,,,SRAM clock pins 0.3 ns ahead of the register mean (12 pins moved; 26 buffers removed); raw SRAM read +1.19 ns after the tree
+P6,001cf0e,groute,0.11,0.00,,0,,,,,0 overflow (Metal2 49%); 103 setup and 315 hold buffers at 0.15/0.08 ns margins; 12 min
+P6,001cf0e,route,,,,,0,,,,0 violations; 69 min at 8 threads
+P6,001cf0e,final,-0.056,-0.056,-0.050,,0,,1914460,4656.96x1164.24,whole flow 1 h 48 min; sign-off: DRC and LVS pass; setup -0.056 ns (1 endpoint) and hold -0.050 ns at fast (8) on sign-off's extraction; 11 SRAM input slews; 1 antenna net; rtl passes
