@@ -113,11 +113,13 @@ proc rim_eco {} {
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
-  # Antenna repair on the new wires, as the flow's routing step does it:
-  # diodes, then the router again, at most three rounds
+  # Antenna repair on the new wires: diodes, then the router again, at most
+  # three rounds. Without a margin one diode went in a round and a Metal2 net
+  # at twice the ratio still failed after three (run P6e), so each round
+  # repairs to 30% below the limit.
   for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas]} break
-    repair_antennas
+    repair_antennas -ratio_margin 30
     detailed_placement
     detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
   }
