@@ -108,6 +108,43 @@ repaired at both corners. SRAM inputs get 0.40 ns of extra hold margin,
 because their hold at the slow corner (about 1.0 ns on data and mask of the
 512x64) exceeds that at the fast corner (design review DR-8).
 
+SRAM read path
+==============
+
+The SRAM read is the tightest path class in the block. At the slow corner the
+512x64 macro's A_CLK to A_DOUT delay is 6.42 to 6.66 ns (Liberty, by input
+slew and load), against a period of 8.695 ns less 0.26 ns of uncertainty and
+0.33 ns of flop setup. With the 5% late derate on the macro delay that
+leaves about 1.1 ns for wire, skew and the register's clock arrival. Two
+measures keep that margin:
+
+- Each read-data register is placed in the rows in front of its A_DOUT pin
+  before global placement and held there through it (``flow/sram_regs.tcl``,
+  384 registers). The A_DOUT net is then a wire of about 25 um across the
+  keep-out. In run P5 the registers were placed near their fan-out, up to
+  several hundred um away, and 21 A_DOUT pins were over the macro's 64 fF
+  limit.
+- The SRAM clock pins arrive 0.3 ns before the mean register arrival at slow
+  (``RIM_SRAM_CLOCK_LEAD``). After the tree, ``flow/sram_clock.tcl`` moves
+  each SRAM clock pin up its branch to the nearest buffer that arrives early
+  enough and removes the leaf and delay buffers left without sinks. An early
+  macro clock costs only the macro inputs, which have 4.6 ns of setup slack
+  or more, and it helps their hold, which is long at slow (about 1.0 ns on
+  the 512x64 data and mask pins).
+
+========================================  ==========  ==========
+Raw SRAM read, worst setup slack (ns)     Run P4      Run P6
+========================================  ==========  ==========
+Placement, ideal clocks                   +0.14       +1.31
+After the tree, placement parasitics      -           +1.19
+SRAM clock against the register mean      -0.31 to    -0.36 to
+                                          +0.18 (P5)  -0.27
+========================================  ==========  ==========
+
+The P6 figures come from ``make paths`` on the placed and clock-tree
+databases and from ``flow/sram_clock.tcl``'s log. The P4 and P5 figures come
+from the same script and from ``make measure`` on P5.
+
 Modes
 =====
 
@@ -157,6 +194,38 @@ keep-out and leaves that rail fed from one end.
 Static IR drop is limited to 3% per rail. The SoC's grid above the block adds
 its drop to the block's, so the block is held to 3% with the supply fed at its
 TopMetal1 pins.
+
+Size
+====
+
+Run P2's synthesis (hierarchical, ABC area script, Booth multipliers, commit
+``bcac0c0``), cells without buffers and ties:
+
+==========================================  =========  ==============  ===============  ==============
+Unit                                        Instances  Cells, 4 lanes  Area um2 x 1000  Cells, 2 lanes
+==========================================  =========  ==============  ===============  ==============
+rim_dechirp                                 1          19,919          248              12,312
+rim_rawport                                 2          10,691          230              10,691
+rim_fft_bfly                                2          10,470          131              4,976
+rim_cmac                                    1          9,111           115              9,111
+rim_newton                                  1          7,615           96               7,615
+rim_cordic                                  1          6,821           124              6,795
+rim_eng                                     1          6,464           124              7,051
+rim_seq                                     1          5,013           88               5,016
+rim_envdet                                  4          3,705           69               3,699
+rim_ring                                    1          2,205           63               2,205
+rim_fft, rim_fft_peak, twiddles             1          4,441           57               3,682
+SRAM wrappers, pipes, gates, synchronisers  94         2,052           1,054            2,052
+total                                                  89,214                           75,912
+==========================================  =========  ==============  ===============  ==============
+
+``FFT_LANES`` is 4. Two lanes come nearer the Statement of Work's estimate of
+about 32,000 cells, but they need 5,467 engine cycles a chirp (bench
+``workload`` at two lanes), so they clear a burst only every second chirp.
+Four lanes are the only count that meets one burst per chirp. In run P6 the
+RTL synthesises to 85,940 logic cells (sign-off's size check, buffers and
+ties aside), 2.7 times the estimate and within the locked ceiling of 96,000
+(1.5 times 64,000).
 
 Newton window
 =============
