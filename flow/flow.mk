@@ -10,8 +10,10 @@ FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_CONFIG   = $(FLOW_ROOT)/flow/config.mk
 FLOW_PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
+# -j1: under make -j the flow's synthesis step runs twice at once and
+# corrupts its mem.json
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   RIM_ROOT=$(FLOW_ROOT) RIM_RTL_ROOT=$(RIM_RTL_ROOT)
 
