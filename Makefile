@@ -54,28 +54,33 @@ early: place
 
 # WHOLE SIGN-OFF
 # From a clean checkout: every flow stage, sign-off's extraction of the routed
-# block, the ECO stage on those parasitics, the whole sign-off run on the ECO
-# variant (recorded), then the project's own checks on its final database.
-# Every step runs; the target fails at the end if any step failed or the
-# verdict is not SIGNOFF PASS.
-SIGNOFF_OUT  = build/signoff/final
-SIGNOFF_SPEF = build/signoff/base_parasitics
-ECO_ODB      = $(ECO_RESULTS)/6_final.odb
+# block, the ECO stage on those parasitics and its antenna round, the hand-off
+# views from the final variant's extraction, the whole sign-off run on it (recorded),
+# then the project's own checks on its final database. Every step after the
+# ECO runs; the target fails at the end if any failed or the verdict is not
+# SIGNOFF PASS.
+SIGNOFF_OUT   = build/signoff/final
+FINAL_VARIANT = $(ECO_VARIANT)_antenna
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rim/$(FINAL_VARIANT)
+spef_copy = mkdir -p $(2) && \
+  cp $(1)/parasitics/slow_1p08V_125C.spef $(2)/slow.spef && \
+  cp $(1)/parasitics/fast_1p32V_m40C.spef $(2)/fast.spef
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(SIGNOFF_SPEF)
-	mkdir -p build/spef_base build/spef_final
-	cp $(SIGNOFF_SPEF)/parasitics/slow_1p08V_125C.spef build/spef_base/slow.spef
-	cp $(SIGNOFF_SPEF)/parasitics/fast_1p32V_m40C.spef build/spef_base/fast.spef
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out build/signoff/base_parasitics
+	$(call spef_copy,build/signoff/base_parasitics,build/spef_base)
 	$(MAKE) eco ECO_SPEF_DIR=build/spef_base ECO_TIMING=1
+	$(MAKE) eco-antenna
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --only parasitics --out build/signoff/final_parasitics
+	$(call spef_copy,build/signoff/final_parasitics,build/spef_final)
+	$(MAKE) -j2 views VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/spef_final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=eco --record --out $(SIGNOFF_OUT) | tee build/signoff_final.txt || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --record --out $(SIGNOFF_OUT) | tee build/signoff_final.txt; \
 	tail -n 1 build/signoff_final.txt | grep -q '^SIGNOFF PASS' || status=1; \
-	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef build/spef_final/slow.spef && \
-	cp $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef build/spef_final/fast.spef || status=1; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) measure MEASURE_ODB=$(ECO_ODB) MEASURE_SPEF_DIR=build/spef_final || status=1; \
-	bash flow/antenna_strict.sh $(ECO_RESULTS)/6_final.gds build/antenna || status=1; \
+	$(MAKE) measure MEASURE_ODB=$(FINAL_RESULTS)/6_final.odb MEASURE_SPEF_DIR=build/spef_final || status=1; \
+	bash flow/antenna_strict.sh $(FINAL_RESULTS)/6_final.gds build/antenna || status=1; \
 	exit $$status
 
 # LANDING CHECK

@@ -7,7 +7,8 @@
 # Environment: RIM_ECO_FROM (routed database, fill cells placed), RIM_SDC,
 # RIM_ECO_SPEF_DIR (optional: CORNER.spef for each corner, from sign-off's
 # parasitics folder), RIM_ECO_TIMING (1: repair setup and hold too),
-# RIM_ECO_EDITS (0: no electrical or timing edits, antennas only).
+# RIM_ECO_EDITS (0: no electrical or timing edits, antennas only),
+# RIM_ECO_UPSIZE (1: larger gates where diodes did not reach the limit).
 # Writes 6_1_fill.odb and 6_1_fill.sdc into RESULTS_DIR, for the flow's
 # final report and GDS steps.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -98,6 +99,33 @@ proc rim_eco {} {
     # only at sign-off; hold keeps the flow's HOLD_SLACK_MARGIN
     set ::env(SETUP_SLACK_MARGIN) 0.05
     repair_timing_helper
+  }
+  # Gates that diodes left over the limit (RIM_ECO_UPSIZE=1, a second round
+  # after the first ECO): in run P6e2 a 480 um Metal2 run into an inv_1 kept
+  # a ratio of 399 after three diodes. Such a gate goes to its 4x size, whose
+  # gate area brings the ratio under the limit.
+  if {[info exists ::env(RIM_ECO_UPSIZE)] && $::env(RIM_ECO_UPSIZE)} {
+    set report $::env(REPORTS_DIR)/rim_eco_antennas_before.log
+    check_antennas -report_file $report
+    set stream [open $report r]
+    set pin ""
+    set gates [dict create]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*Pin:\s+(\S+)/\S+\s} $line -> inst]} { set pin $inst }
+      if {$pin ne "" && [string match *VIOLATED* $line]} { dict set gates $pin 1 }
+    }
+    close $stream
+    foreach name [dict keys $gates] {
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[$inst getMaster] getName]
+      regsub {_[0-9]+$} $master _4 larger
+      set new [[ord::get_db] findMaster $larger]
+      if {$new eq "NULL" || $larger eq $master} {
+        utl::error FLW 950 "eco: no larger size of $master for $name"
+      }
+      $inst swapMaster $new
+      puts "ECO: $name $master to $larger for its antenna ratio"
+    }
   }
   detailed_placement
   check_placement -verbose

@@ -75,21 +75,31 @@ paths: $(FLOW_PLACED_ODB)
 floorplan-check: $(FLOW_PLACED_ODB)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 # ECO STAGE
-# flow/eco.tcl on this variant's routed database, written as the ECO variant's
-# 6_1_fill; the flow's final report and GDS steps follow there. ECO_SPEF_DIR
-# (sign-off's parasitics folder) and ECO_TIMING=1 add timing repair on
-# sign-off's extraction.
+# flow/eco.tcl on a routed database (ECO_FROM, default this variant's final),
+# written as the ECO variant's 6_1_fill; the flow's final report and GDS steps
+# follow there. ECO_SPEF_DIR (sign-off's parasitics folder) and ECO_TIMING=1
+# add timing repair on sign-off's extraction. make eco-antenna is the second
+# round: antennas alone on the ECO variant's result, with larger gates where
+# diodes did not reach the limit, written as variant ECO_VARIANT_antenna.
 ECO_VARIANT ?= eco
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rim/$(ECO_VARIANT)
+ECO_FROM    ?= $(FLOW_RESULTS)/6_final.odb
 ECO_SPEF_DIR ?=
 ECO_TIMING   ?= 0
-.PHONY: eco
+ECO_EDITS    ?= 1
+ECO_UPSIZE   ?= 0
+.PHONY: eco eco-antenna
 eco: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  RIM_ECO_FROM=$(FLOW_RESULTS)/6_final.odb RIM_ECO_TIMING=$(ECO_TIMING) \
+	  RIM_ECO_FROM=$(abspath $(ECO_FROM)) RIM_ECO_TIMING=$(ECO_TIMING) \
+	  RIM_ECO_EDITS=$(ECO_EDITS) RIM_ECO_UPSIZE=$(ECO_UPSIZE) \
 	  $(if $(ECO_SPEF_DIR),RIM_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco-antenna:
+	$(MAKE) eco ECO_FROM=$(ECO_RESULTS)/6_1_fill.odb ECO_VARIANT=$(ECO_VARIANT)_antenna \
+	  ECO_EDITS=0 ECO_UPSIZE=1
 
 # HAND-OFF VIEWS
 # Of VIEWS_ODB (default this variant's final database) with VIEWS_SPEF_DIR's
