@@ -2,7 +2,8 @@ include = "signoff/rim.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant: base, or eco after the ECO stage (make eco)
+# The flow's variant: base, eco after the ECO stage (make eco), eco_antenna
+# after its antenna round (make eco-antenna)
 [vars]
 variant = "base"
 
@@ -60,3 +61,12 @@ reason = "test controls, held by case analysis in each mode and changed only bet
 # ran them (extra0 to extra5).
 [decks]
 extra_rules = false
+
+# Hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/rim.lef"
+built = "build/flow/views/rim.lef"
+
+[[rebuilt]]
+committed = "views/rim_*.lib"
+built = "build/flow/views/rim_*.lib"
