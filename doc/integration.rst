@@ -37,7 +37,7 @@ GDS                        ``rim.gds``                           the flow's fina
 
 The LEF and the two Liberty files are committed under ``views/``, and the
 other views come from the build. The committed files were written from run
-P5's final database and will be written again from the final run's.
+P6f's final database with sign-off's extraction.
 ``make views-check`` compares the port slacks of the Liberty views with flat
 timing of the block at slow and fast.
 
@@ -96,29 +96,29 @@ eight macros, and ``ring_clk`` only the ring node beside the west edge. Clock
 nets drive at most 8 sinks. The port budgets count from the mean register
 arrival, so the SoC balances its clocks to the mean insertion below.
 
-The table holds the figures of run P5, measured by ``make measure`` on its
-final database with sign-off's extracted parasitics. The final run's figures
-will replace them.
+The table holds the figures of run P6f, measured by ``make measure`` on its
+final database with sign-off's extracted parasitics.
 
 ========  =====  ======  ======  ========  ========  ========  ========
 Clock     Mode   Corner  Sinks   Min, ns   Mean, ns  Max, ns   Spread, ns
 ========  =====  ======  ======  ========  ========  ========  ========
-clk       func   slow    13,205  2.417     2.895     3.050     0.633
-clk       func   fast    13,205  1.103     1.327     1.386     0.283
-clk       shift  slow    13,205  2.417     2.895     3.050     0.633
-clk       shift  fast    13,205  1.103     1.327     1.386     0.283
-ring_clk  func   slow    630     1.066     1.173     1.228     0.162
-ring_clk  func   fast    630     0.483     0.528     0.561     0.078
-ring_clk  shift  slow    630     1.066     1.173     1.228     0.162
-ring_clk  shift  fast    630     0.483     0.528     0.561     0.078
-SRAM clk  both   slow    12      2.581     -         3.072     -0.313 to +0.177 from the clk mean
-SRAM clk  both   fast    12      1.181     -         1.379     -0.145 to +0.052 from the clk mean
+clk       func   slow    13,202  2.510     3.010     3.172     0.662
+clk       func   fast    13,202  1.138     1.375     1.461     0.323
+clk       shift  slow    13,202  2.510     3.010     3.172     0.662
+clk       shift  fast    13,202  1.138     1.375     1.461     0.323
+ring_clk  func   slow    630     1.013     1.137     1.203     0.190
+ring_clk  func   fast    630     0.448     0.513     0.543     0.096
+ring_clk  shift  slow    630     1.013     1.137     1.203     0.190
+ring_clk  shift  fast    630     0.448     0.513     0.543     0.096
+SRAM clk  both   slow    12      2.601     -         2.754     -0.408 to -0.255 from the clk mean
+SRAM clk  both   fast    12      1.206     -         1.234     -0.169 to -0.141 from the clk mean
 ========  =====  ======  ======  ========  ========  ========  ========
 
 Insertion is measured at the register clock pins, and spread is max minus
-min.
-The 475 port registers lie within 0.178 ns of their clock's mean at slow and
-0.082 ns at fast, against a limit of 3% of the period or 500 ps. The flow's
+min. The SRAM clock pins are placed 0.3 ns ahead of the register mean on
+purpose (block plan, SRAM read path).
+The 476 port registers lie within 0.165 ns of their clock's mean at slow and
+0.091 ns at fast, against a limit of 3% of the period or 500 ps. The flow's
 clock-tree report gives larger skews, because ``report_clock_skew`` counts
 uncertainty and reconvergence.
 
@@ -164,8 +164,8 @@ Scan
 ====
 
 All flip-flops are scan flops in eight chains. Chain *k* runs from
-``scan_in[k]`` to ``scan_out[k]``. The lengths are those of run P5, checked by
-``make scan-flush`` on the final netlists of runs P5 and P5e.
+``scan_in[k]`` to ``scan_out[k]``. The lengths are those of run P6f, checked by
+``make scan-flush`` on its final netlist.
 
 =======  ============  ===============
 Chains   Clock         Flops per chain

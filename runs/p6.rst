@@ -103,3 +103,53 @@ data pins (Q to SCD hops between neighbouring flops on different clock
 branches, where 0.6 ns of spread meets a direct wire) and 55 directly on SRAM
 inputs. About 1,078 sit behind module ports, which the trace did not follow.
 Scan hops therefore drive the count, not the 0.40 ns SRAM hold margin.
+
+P6f
+===
+
+``make eco-antenna ECO_VARIANT=eco2`` ran the ECO again on P6e2's result,
+antennas alone, and swapped each gate still over the limit for its 4x size::
+
+    [INFO ANT-0002] Found 1 net violations.
+    ECO: u_east/_4467_ sg13g2_inv_1 to sg13g2_inv_4 for its antenna ratio
+    ECO: 6 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The larger gate area brings the net under the LEF rule. The strict antenna
+deck on P6's GDS had 12 markers, Ant.b on Metal2 to TopMetal2, on the two
+gates of the same inverter at (4185.8, 255.7) um; P5's 10 markers at one
+cell were the same kind of net. The final GDS is checked again in the whole
+sign-off run below.
+
+The whole sign-off run on P6f (``runs/signoff_p6f.txt``) and the project's
+own checks on its final database:
+
+=====================================  ================================
+Check                                  P6f
+=====================================  ================================
+Sign-off, whole run, both modes        SIGNOFF PASS, 30 checks passed
+Setup WNS, func slow, ns               +0.260
+Hold WNS, func fast, ns                +0.076
+Strict antenna deck (own)              0 markers
+Scan flush, 8 chains (own)             pass, 0 mismatches
+Four-state reset check (own)           pass, 0 X/Z values
+Views against flat timing (own)        fail: ring_in_dat[7] setup -0.066 ns
+                                       at slow against a 0.060 ns tolerance
+=====================================  ================================
+
+Sign-off run::
+
+    PASS  slack        39 of 39 items passed, 532 s
+    PASS  drc          3 of 3 items passed, 1549 s
+    PASS  lvs          11 of 11 items passed, 1355 s
+    SIGNOFF PASS rim: 30 passed; not applicable: frozen, levels, faults, record
+
+The kit's extra DRC rules and the density rules were not run
+(``decks.extra_rules = false``; no metal fill). The views check compares
+scalar Liberty arcs with flat timing of the block. The ring inputs carry about
+150 fF of wire each, which a scalar arc does not follow, so the model reads
+their setup 66 ps pessimistic and their hold 65 ps optimistic at slow, against
+slacks of 16.9 ns and 0.94 ns. The tolerance of 0.060 ns was set on run P5,
+where the largest difference was 0.055 ns; the check stays failing and is
+listed open.

@@ -16,3 +16,6 @@ P6,001cf0e,cts,0.12,,0.08,,,,,,SRAM clock pins 0.3 ns ahead of the register mean
 P6,001cf0e,groute,0.11,0.00,,0,,,,,0 overflow (Metal2 49%); 103 setup and 315 hold buffers at 0.15/0.08 ns margins; 12 min
 P6,001cf0e,route,,,,,0,,,,0 violations; 69 min at 8 threads
 P6,001cf0e,final,-0.056,-0.056,-0.050,,0,,1914460,4656.96x1164.24,whole flow 1 h 48 min; sign-off: DRC and LVS pass; setup -0.056 ns (1 endpoint) and hold -0.050 ns at fast (8) on sign-off's extraction; 11 SRAM input slews; 1 antenna net; rtl passes
+P6e,001cf0e,eco,0.259,0.00,0.076,,0,,,,make eco on P6 with P6's sign-off SPEFs: 11 nets split (13 buffers), 2 upsized, 46 hold buffers, 470 nets rerouted; 45 min; sign-off timing group: setup +0.259, hold +0.076, slews met; 1 antenna net left
+P6e2,bbbb27a,eco,,,,,0,,,,the same with a 30% ratio margin on repair_antennas: one diode a round again, the antenna net left
+P6f,fe58e6a,eco,,,,,0,110596,1915437,4656.96x1164.24,make eco-antenna on P6e2: u_east/_4467_ inv_1 to inv_4, 6 nets rerouted, 0 antenna violations; 24 min
