@@ -39,7 +39,13 @@ The LEF and the two Liberty files are committed under ``views/``, and the
 other views come from the build. The committed files were written from run
 P6f's final database with sign-off's extraction.
 ``make views-check`` compares the port slacks of the Liberty views with flat
-timing of the block at slow and fast.
+timing of the block at slow and fast. On P6f the views read within 0.031 ns
+of flat timing on every bus but the ring inputs, whose setup reads 0.066 ns
+pessimistic and hold 0.065 ns optimistic at slow (0.022 and 0.019 ns at
+fast). The check's tolerance is 0.060 ns, so it fails there. The ring inputs
+have 14.4 ns of setup slack and 0.88 ns of hold slack at slow, so the SoC
+should keep 0.07 ns of hold margin on ``ring_in_*`` when it times the block
+from these views.
 
 Notes on the views:
 
@@ -143,10 +149,10 @@ Metal5     horizontal  1.6 um, 25.2 um       over each macro only, to its Metal4
 TopMetal1  vertical    2.2 um, 75.6 um       supply pins and straps, one pair per pitch
 =========  ==========  ====================  ==========================================
 
-Static IR drop with ideal supplies at the TopMetal1 pins was 0.087% (1.05 mV)
-on VDD and 0.08% on VSS in sign-off run P5e, against a limit of 3% per rail.
-The drop in the SoC's grid adds to this. Power in the workload bench was
-107.14 mW in the same run.
+Static IR drop with ideal supplies at the TopMetal1 pins was 0.096% (1.15 mV)
+in sign-off run P6f, against a limit of 3% per rail. The drop in the SoC's
+grid adds to this. Power in the workload bench was 106.93 mW in the same run
+(clock network 51.02 mW, sequential 40.86 mW, macros 7.66 mW).
 
 Reset
 =====

@@ -137,13 +137,14 @@ Raw SRAM read, worst setup slack (ns)     Run P4      Run P6
 ========================================  ==========  ==========
 Placement, ideal clocks                   +0.14       +1.31
 After the tree, placement parasitics      -           +1.19
-SRAM clock against the register mean      -0.31 to    -0.36 to
-                                          +0.18 (P5)  -0.27
+SRAM clock against the register mean      -0.31 to    -0.41 to
+                                          +0.18 (P5)  -0.26 (P6e)
 ========================================  ==========  ==========
 
-The P6 figures come from ``make paths`` on the placed and clock-tree
-databases and from ``flow/sram_clock.tcl``'s log. The P4 and P5 figures come
-from the same script and from ``make measure`` on P5.
+The slack figures come from ``make paths`` on the placed and clock-tree
+databases. The clock offsets come from ``make measure`` at slow with
+sign-off's extraction, on P5 and on P6e (the routed P6 after the ECO stage).
+At fast the P6e offsets are -0.17 to -0.14 ns.
 
 Modes
 =====
