@@ -58,7 +58,7 @@ early: place
 # views from the final variant's extraction, the whole sign-off run on it (recorded),
 # then the project's own checks on its final database. Every step after the
 # ECO runs; the target fails at the end if any failed or the verdict is not
-# SIGNOFF PASS.
+# SIGNOFF PASS. The sign-off line has no $(MAKE), so make -n does not run it.
 SIGNOFF_OUT   = build/signoff/final
 FINAL_VARIANT = $(ECO_VARIANT)_antenna
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rim/$(FINAL_VARIANT)
@@ -73,15 +73,27 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --only parasitics --out build/signoff/final_parasitics
 	$(call spef_copy,build/signoff/final_parasitics,build/spef_final)
 	$(MAKE) -j2 views VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/spef_final
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --record --out $(SIGNOFF_OUT) | tee build/signoff_final.txt; \
-	tail -n 1 build/signoff_final.txt | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) measure MEASURE_ODB=$(FINAL_RESULTS)/6_final.odb MEASURE_SPEF_DIR=build/spef_final || status=1; \
-	bash flow/antenna_strict.sh $(FINAL_RESULTS)/6_final.gds build/antenna || status=1; \
-	exit $$status
+	rm -f build/signoff_own.failed
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --record --out $(SIGNOFF_OUT) | tee build/signoff_final.txt
+	$(MAKE) -k signoff-own || touch build/signoff_own.failed
+	tail -n 1 build/signoff_final.txt | grep -q '^SIGNOFF PASS'
+	test ! -f build/signoff_own.failed
+
+# The project's own checks on the final database; make -k runs every one
+.PHONY: signoff-own own-scan own-xcheck own-measure own-antenna
+signoff-own: views-check own-scan own-xcheck own-measure own-antenna
+
+own-scan:
+	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v
+
+own-xcheck:
+	$(MAKE) xcheck
+
+own-measure:
+	$(MAKE) measure MEASURE_ODB=$(FINAL_RESULTS)/6_final.odb MEASURE_SPEF_DIR=build/spef_final
+
+own-antenna:
+	bash flow/antenna_strict.sh $(FINAL_RESULTS)/6_final.gds build/antenna
 
 # LANDING CHECK
 # CI has the placed database only: the scan flush runs on it. make -j4 ci runs
