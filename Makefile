@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck resets-selftest long clockgate early signoff antenna-strict clean
+.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck resets-selftest long long-selftest clockgate early signoff antenna-strict clean
 
 all: bench
 
@@ -38,6 +38,10 @@ resets-selftest:
 long:
 	bash tests/long/run.sh
 
+# the same on 20 chirps with one expected residual changed, which must fail
+long-selftest:
+	LONG_CHIRPS=20 LONG_BUILD=build/verif/long_selftest bash tests/long/run.sh --selftest
+
 # flip-flops behind each clock gate and the gates' enable activity
 clockgate:
 	bash tests/clockgate/run.sh
@@ -55,10 +59,10 @@ early: place
 # WHOLE SIGN-OFF
 # From a clean checkout: every flow stage, sign-off's extraction of the routed
 # block, the ECO stage on those parasitics and its antenna round, the hand-off
-# views from the final variant's extraction, the whole sign-off run on it (recorded),
-# then the project's own checks on its final database. Every step after the
-# ECO runs; the target fails at the end if any failed or the verdict is not
-# SIGNOFF PASS. The sign-off line has no $(MAKE), so make -n does not run it.
+# views from the final variant's extraction, then the whole sign-off run on it
+# (recorded) beside the project's own checks on its final database. Every
+# check runs; the target fails at the end if any failed or the verdict is not
+# SIGNOFF PASS.
 SIGNOFF_OUT   = build/signoff/final
 FINAL_VARIANT = $(ECO_VARIANT)_antenna
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rim/$(FINAL_VARIANT)
@@ -73,14 +77,18 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --only parasitics --out build/signoff/final_parasitics
 	$(call spef_copy,build/signoff/final_parasitics,build/spef_final)
 	$(MAKE) -j2 views VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/spef_final
-	rm -f build/signoff_own.failed
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --record --out $(SIGNOFF_OUT) | tee build/signoff_final.txt
-	$(MAKE) -k signoff-own || touch build/signoff_own.failed
+	rm -f build/signoff_checks.failed build/signoff_final.txt
+	$(MAKE) -k -j4 --output-sync=target signoff-final signoff-own || touch build/signoff_checks.failed
 	tail -n 1 build/signoff_final.txt | grep -q '^SIGNOFF PASS'
-	test ! -f build/signoff_own.failed
+	test ! -f build/signoff_checks.failed
 
-# The project's own checks on the final database; make -k runs every one
-.PHONY: signoff-own own-scan own-xcheck own-measure own-antenna
+# The sign-off run beside the project's own checks on the final database;
+# make -k runs every one
+.PHONY: signoff-final signoff-own own-scan own-xcheck own-measure own-antenna
+signoff-final:
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --record --out $(SIGNOFF_OUT) > build/signoff_final.txt
+	tail -n 3 build/signoff_final.txt
+
 signoff-own: views-check own-scan own-xcheck own-measure own-antenna
 
 own-scan:

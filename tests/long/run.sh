@@ -1,8 +1,16 @@
 #!/usr/bin/env bash
 # Sustained run outside CI: LONG_CHIRPS chirps (default 200) from the model, on the RTL
-# with Verilator, through the top-level bench as test 'long'.
+# with Verilator, through the top-level bench as test 'long'. --selftest runs the
+# same with one expected residual changed, which must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+
+mode=check
+case "${1:-}" in
+  "") ;;
+  --selftest) mode=selftest ;;
+  *) echo "usage: $0 [--selftest]" >&2; exit 2 ;;
+esac
 
 out=${LONG_BUILD:-build/verif/long}
 chirps=${LONG_CHIRPS:-200}
@@ -28,6 +36,13 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   $(cat rtl/files.f) tb/rim_tb.sv > "$out/build.log" 2>&1
 t2=$(date +%s)
 
+# BAD INPUT
+# The last digit of one residual word (sample 5,000) is changed
+if [ "$mode" = selftest ]; then
+  awk 'NR == 5002 { c = substr($0, length($0)); $0 = substr($0, 1, length($0) - 1) (c == "0" ? "1" : "0") } 1' \
+    "$out/vectors/long_exp.hex" > "$out/long_exp.bad" && mv "$out/long_exp.bad" "$out/vectors/long_exp.hex"
+fi
+
 # RUN
 "$out/obj/Vrim_tb" +test=long +vecdir="$out/vectors" +period_ns=8.695 > "$out/long.log" 2>&1 || true
 t3=$(date +%s)
@@ -41,4 +56,12 @@ echo "long: wall time ${chirps} chirps: vectors $((t1 - t0)) s, build $((t2 - t1
 
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$out/long.log" | tail -1 || true)
 echo "${verdict:-BENCH FAIL (no verdict)}"
+if [ "$mode" = selftest ]; then
+  if [ "$verdict" = "BENCH FAIL" ] && grep -q '^MISMATCH' "$out/long.log"; then
+    echo "SELFTEST PASS: the changed residual fails the run"
+    exit 0
+  fi
+  echo "SELFTEST FAIL: the changed residual passed"
+  exit 1
+fi
 [ "$verdict" = "BENCH PASS" ] && [ "${removed:-x}" = "$chirps" ] && [ "${counted:-x}" = "$chirps" ]
