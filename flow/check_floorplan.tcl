@@ -179,6 +179,28 @@ foreach bterm [$block getBTerms] {
 }
 rim_check pins/plan [expr {![llength $unplanned]}] "[llength $unplanned] ports outside the plan [lrange $unplanned 0 3]"
 
+# Each data port's cells (its buffer, a hold cell) within 40 um of its pin, so
+# the SoC drives no block wire (flow/port_buffers.tcl)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set far {}
+set worst 0.0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  set pin [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    set c [[$iterm getInst] getBBox]
+    set d [rim_um [expr {abs(([$c xMin] + [$c xMax] - [$pin xMin] - [$pin xMax]) / 2) + abs(([$c yMin] + [$c yMax] - [$pin yMin] - [$pin yMax]) / 2)}]]
+    set worst [expr {max($worst, $d)}]
+    if {$d > 40} { lappend far [format "%s %.0f um" [$bterm getName] $d] }
+  }
+}
+rim_check pins/buffers [expr {![llength $far]}] \
+  [format "%d port cells over 40 um from their pin, farthest %.0f um %s" [llength $far] $worst [lrange $far 0 2]]
+
 # LAYERS
 rim_check layers/routing [expr {$::env(MIN_ROUTING_LAYER) eq "Metal2" && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] \
   "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"

@@ -41,7 +41,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/FLOO
 	$(ORFS) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/PLACEMENT.mk \
-    $(addprefix $(FLOW_ROOT)/flow/,scan_lib.tcl scan_stitch.tcl sram_regs.tcl sram_regs_free.tcl)
+    $(addprefix $(FLOW_ROOT)/flow/,scan_lib.tcl scan_stitch.tcl sram_regs.tcl sram_regs_free.tcl port_buffers.tcl)
 	$(ORFS) do-place
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/CTS.mk \

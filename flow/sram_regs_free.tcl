@@ -4,3 +4,4 @@ foreach inst $::rim_sram_regs {
   $inst setPlacementStatus PLACED
 }
 puts "SRAM read-data registers freed: [llength $::rim_sram_regs]"
+source $::env(RIM_ROOT)/flow/port_buffers.tcl
