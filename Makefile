@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck resets-selftest long long-selftest clockgate early signoff antenna-strict clean
+.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck resets-selftest survivors survivors-selftest long long-selftest clockgate early signoff antenna-strict clean
 
 all: bench
 
@@ -33,6 +33,15 @@ xcheck:
 # reset tests fed bad vectors and a wrong release, each of which must fail
 resets-selftest:
 	bash tests/resets/selftest.sh
+
+# the mutation campaign's survivors: killed by the four-state check or proved
+# unobservable (tests/survivors)
+survivors:
+	bash tests/survivors/run.sh
+
+# the same on an unchanged design and an observable mutant, which must stay open
+survivors-selftest:
+	bash tests/survivors/selftest.sh
 
 # 200 chirps from the model on the RTL, outside CI
 long:
@@ -111,7 +120,7 @@ own-antenna:
 ci: ci-sim ci-flow
 
 ci-sim: model-test vectors-check
-	$(MAKE) bench function lanes2 xcheck
+	$(MAKE) bench function lanes2 xcheck survivors
 
 ci-flow: place
 	$(MAKE) floorplan-check early
