@@ -37,15 +37,17 @@ GDS                        ``rim.gds``                           the flow's fina
 
 The LEF and the two Liberty files are committed under ``views/``, and the
 other views come from the build. The committed files were written from run
-P6f's final database with sign-off's extraction.
+P8's final database with sign-off's extraction.
 ``make views-check`` compares the port slacks of the Liberty views with flat
-timing of the block at slow and fast. On P6f the views read within 0.031 ns
-of flat timing on every bus but the ring inputs, whose setup reads 0.066 ns
-pessimistic and hold 0.065 ns optimistic at slow (0.022 and 0.019 ns at
-fast). The check's tolerance is 0.060 ns, so it fails there. The ring inputs
-have 14.4 ns of setup slack and 0.88 ns of hold slack at slow, so the SoC
-should keep 0.07 ns of hold margin on ``ring_in_*`` when it times the block
-from these views.
+timing of the block at slow and fast, with a tolerance of 0.060 ns. On P8 the
+largest difference is 0.032 ns (``scan_in[6]`` hold at slow, optimistic), and
+every bus reads within that at both corners.
+
+Every data port drives or is driven by one buffer placed at its pin, so a data
+input presents at most 11 fF to the SoC. The two clock inputs are the
+exception, because their pins feed the tree's root buffers directly:
+``clk`` presents 147 fF and ``ring_clk`` 182 fF at slow, and the SoC's clock
+driver must be sized for that.
 
 Notes on the views:
 
@@ -102,29 +104,29 @@ eight macros, and ``ring_clk`` only the ring node beside the west edge. Clock
 nets drive at most 8 sinks. The port budgets count from the mean register
 arrival, so the SoC balances its clocks to the mean insertion below.
 
-The table holds the figures of run P6f, measured by ``make measure`` on its
+The table holds the figures of run P8, measured by ``make measure`` on its
 final database with sign-off's extracted parasitics.
 
 ========  =====  ======  ======  ========  ========  ========  ========
 Clock     Mode   Corner  Sinks   Min, ns   Mean, ns  Max, ns   Spread, ns
 ========  =====  ======  ======  ========  ========  ========  ========
-clk       func   slow    13,202  2.510     3.010     3.172     0.662
-clk       func   fast    13,202  1.138     1.375     1.461     0.323
-clk       shift  slow    13,202  2.510     3.010     3.172     0.662
-clk       shift  fast    13,202  1.138     1.375     1.461     0.323
-ring_clk  func   slow    630     1.013     1.137     1.203     0.190
-ring_clk  func   fast    630     0.448     0.513     0.543     0.096
-ring_clk  shift  slow    630     1.013     1.137     1.203     0.190
-ring_clk  shift  fast    630     0.448     0.513     0.543     0.096
-SRAM clk  both   slow    12      2.601     -         2.754     -0.408 to -0.255 from the clk mean
-SRAM clk  both   fast    12      1.206     -         1.234     -0.169 to -0.141 from the clk mean
+clk       func   slow    13,202  2.503     2.997     3.183     0.680
+clk       func   fast    13,202  1.134     1.375     1.471     0.337
+clk       shift  slow    13,202  2.503     2.997     3.183     0.680
+clk       shift  fast    13,202  1.134     1.375     1.471     0.337
+ring_clk  func   slow    630     0.987     1.164     1.210     0.223
+ring_clk  func   fast    630     0.443     0.524     0.547     0.104
+ring_clk  shift  slow    630     0.987     1.164     1.210     0.223
+ring_clk  shift  fast    630     0.443     0.524     0.547     0.104
+SRAM clk  both   slow    12      2.557     -         2.756     -0.440 to -0.241 from the clk mean
+SRAM clk  both   fast    12      1.164     -         1.244     -0.211 to -0.131 from the clk mean
 ========  =====  ======  ======  ========  ========  ========  ========
 
 Insertion is measured at the register clock pins, and spread is max minus
 min. The SRAM clock pins are placed 0.3 ns ahead of the register mean on
 purpose (block plan, SRAM read path).
-The 476 port registers lie within 0.165 ns of their clock's mean at slow and
-0.091 ns at fast, against a limit of 3% of the period or 500 ps. The flow's
+The 476 port registers lie within 0.168 ns of their clock's mean at slow and
+0.101 ns at fast, against a limit of 3% of the period or 500 ps. The flow's
 clock-tree report gives larger skews, because ``report_clock_skew`` counts
 uncertainty and reconvergence.
 
@@ -149,10 +151,10 @@ Metal5     horizontal  1.6 um, 25.2 um       over each macro only, to its Metal4
 TopMetal1  vertical    2.2 um, 75.6 um       supply pins and straps, one pair per pitch
 =========  ==========  ====================  ==========================================
 
-Static IR drop with ideal supplies at the TopMetal1 pins was 0.096% (1.15 mV)
-in sign-off run P6f, against a limit of 3% per rail. The drop in the SoC's
-grid adds to this. Power in the workload bench was 106.93 mW in the same run
-(clock network 51.02 mW, sequential 40.86 mW, macros 7.66 mW).
+Static IR drop with ideal supplies at the TopMetal1 pins was 0.089% (1.07 mV)
+in sign-off run P8, against a limit of 3% per rail. The drop in the SoC's
+grid adds to this. Power in the workload bench was 106.76 mW in the same run
+(clock network 50.85 mW, sequential 40.89 mW, macros 7.66 mW).
 
 Reset
 =====
@@ -170,7 +172,7 @@ Scan
 ====
 
 All flip-flops are scan flops in eight chains. Chain *k* runs from
-``scan_in[k]`` to ``scan_out[k]``. The lengths are those of run P6f, checked by
+``scan_in[k]`` to ``scan_out[k]``. The lengths are those of run P8, checked by
 ``make scan-flush`` on its final netlist.
 
 =======  ============  ===============

@@ -19,3 +19,7 @@ P6,001cf0e,final,-0.056,-0.056,-0.050,,0,,1914460,4656.96x1164.24,whole flow 1 h
 P6e,001cf0e,eco,0.259,0.00,0.076,,0,,,,make eco on P6 with P6's sign-off SPEFs: 11 nets split (13 buffers), 2 upsized, 46 hold buffers, 470 nets rerouted; 45 min; sign-off timing group: setup +0.259, hold +0.076, slews met; 1 antenna net left
 P6e2,bbbb27a,eco,,,,,0,,,,the same with a 30% ratio margin on repair_antennas: one diode a round again, the antenna net left
 P6f,fe58e6a,eco,,,,,0,110596,1915437,4656.96x1164.24,make eco-antenna on P6e2: u_east/_4467_ inv_1 to inv_4, 6 nets rerouted, 0 antenna violations; 24 min
+P8,b41fa03,place,0.149,0,,,,,,,data-port buffers at their pins after global placement (pins/buffers: 0 cells over 40 um; P6 placement 201 up to 1489 um)
+P8,b41fa03,groute,0.087,0.00,0.061,0,,,,,0 overflow (Metal2 49.4%); 165 hold buffers at global route
+P8,b41fa03,final,0.577,0.00,0.010,,0,110570,,4656.96x1164.24,make signoff from a clean checkout; flow 1 h 32 min on a machine shared with P7; flow's own extraction
+P8,b41fa03,eco,0.167,0.00,0.073,,0,,1917240,4656.96x1164.24,ECO on sign-off's extraction: 11 nets split (20 buffers) and 140 hold buffers; antennas 7 to 0; antenna round had nothing to do; sign-off figures; views check passes (0.032 ns); sign-off failed only on rebuilt (committed views were P6f's)
