@@ -88,7 +88,17 @@ four-state reset check (0 X/Z values), layout measurements
 
 The committed Liberty files were P6f's, so a run whose layout changed must
 fail this check. The views were then committed from P8's build (``bcb5ab7``)
-and sign-off was run again on the same database.
+and the release run was made on the same database at that commit
+(``runs/signoff_release.txt``, 25 min)::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 502 s
+    PASS  drc          3 of 3 items passed, 1475 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rim: 31 passed; not applicable: frozen, levels, faults
+
+A first attempt at this run, started while P7's sign-off run was going, was
+stopped by the kernel when the machine ran out of memory (run P7 record).
 
 Unchecked
 =========
