@@ -34,8 +34,8 @@ xcheck:
 resets-selftest:
 	bash tests/resets/selftest.sh
 
-# the mutation campaign's survivors: killed by the four-state check or proved
-# unobservable (tests/survivors)
+# the mutation campaign's survivors: killed by the bench from concrete power-up
+# values or the four-state check, or proved unobservable (tests/survivors)
 survivors:
 	bash tests/survivors/run.sh
 

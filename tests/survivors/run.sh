@@ -7,7 +7,7 @@ table=${SURVIVORS_TABLE:-tests/survivors/survivors.txt}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
-for tool in python3 timeout yosys sby yosys-smtbmc yices-smt2 iverilog vvp; do
+for tool in python3 timeout yosys sby yosys-smtbmc yices-smt2 iverilog vvp verilator; do
   command -v "$tool" > /dev/null || { echo "survivors: $tool not found"; exit 2; }
 done
 [[ -f $table ]] || { echo "survivors: no table $table"; exit 2; }
@@ -32,6 +32,103 @@ xcheck() {
   elif [[ -n $summary && $last == "BENCH FAIL" ]]; then
     verdict=FAIL
   fi
+}
+
+# CONCRETE POWER-UP
+# rim_tb on Verilator with test powerup (gen_powerup.py). In a value run the register of every
+# concrete line is set in each of its instances in rim before the first reset, and the rest of the
+# design starts at zero. In a seed run the whole design starts from Verilator's random values.
+# Failed RTL assertions are counted but do not stop a run, so that a kill rests on the outputs.
+powerup_values="01 80 aa fe"
+powerup_seeds="1 2 3"
+powerup_vectors=$out/powerup_vectors
+
+# top level around rim_tb that sets the registers from +powerup=HEX
+powerup_top() {
+  local file=$1 module register instance
+  {
+    echo "module rim_powerup_tb;"
+    echo "  rim_tb tb ();"
+    echo "  logic [63:0] value;"
+    echo "  initial begin"
+    echo "    if (\$value\$plusargs(\"powerup=%h\", value)) begin"
+    while read -r module register; do
+      for instance in $(grep -oE "^\s*$module\s+u_\w+" rtl/rim.sv | awk '{print $2}'); do
+        echo "      tb.dut.$instance.$register = value;"
+        echo "      \$display(\"rim_powerup_tb: $instance.$register = %0h\", tb.dut.$instance.$register);"
+      done
+    done < <(awk '$2 ~ /(^|,)concrete(,|$)/ {print $3, $4}' "$table" | sort -u)
+    echo "    end"
+    echo "  end"
+    echo "endmodule"
+  } > "$file"
+  grep -q 'tb\.dut\.' "$file"
+}
+
+# Builds the bench on a folder into $1/bench
+bench_build() {
+  local dir=$1 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+  rm -rf "$dir/bench"
+  mkdir -p "$dir/bench"
+  timeout 900 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -DFUNCTIONAL --x-initial unique --x-assign unique \
+    --top-module rim_powerup_tb -Mdir "$dir/bench" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    tests/models/sg13g2_slgcp_1.v $(files_in "$dir") tb/rim_tb.sv "$out/powerup_tb.sv" \
+    > "$dir/bench.log" 2>&1 && [[ -x $dir/bench/Vrim_powerup_tb ]]
+}
+
+# One run of the bench. Leaves PASS, FAIL or NONE (no usable SUMMARY) in $verdict, the count of
+# cycles with a residual mismatch in $mismatches and of RTL assertion failures in $asserts.
+bench_run() {
+  local dir=$1 test=$2 vectors=$3 log=$4
+  shift 4
+  timeout 300 "$dir/bench/Vrim_powerup_tb" +test="$test" +vecdir="$vectors" \
+    +verilator+error+limit+1000000 "$@" > "$log" 2>&1 || true
+  local summary
+  summary=$(grep -m1 -E '^SUMMARY test .* outputs checked .*, 0 vector errors$' "$log" || true)
+  mismatches=$(sed -E 's/.*residuals\), ([0-9]+) mismatches.*/\1/' <<< "$summary")
+  asserts=$(grep -c 'Assertion failed in ' "$log" || true)
+  verdict=NONE
+  if [[ -n $summary ]] && grep -qx 'BENCH PASS' "$log"; then
+    verdict=PASS
+  elif [[ -n $summary ]] && grep -qx 'BENCH FAIL' "$log"; then
+    verdict=FAIL
+  fi
+}
+
+# Value and seed runs of test powerup on a folder. Leaves the number of runs that did not
+# finish in $unfinished, that failed in $failed, the mismatches of each in $counts and the
+# RTL assertion failures of all in $asserts_all.
+powerup_runs() {
+  local dir=$1 value seed
+  unfinished=0
+  failed=0
+  counts=""
+  asserts_all=0
+  mkdir -p "$dir/runs"
+  for value in $powerup_values; do
+    bench_run "$dir" powerup "$powerup_vectors" "$dir/runs/value_$value.log" +powerup="$value"
+    powerup_tally "$value"
+  done
+  for seed in $powerup_seeds; do
+    bench_run "$dir" powerup "$powerup_vectors" "$dir/runs/seed_$seed.log" \
+      +verilator+rand+reset+2 +verilator+seed+"$seed"
+    powerup_tally "seed $seed"
+  done
+}
+
+powerup_tally() {
+  case $verdict in
+    PASS) counts="$counts, $1: 0" ;;
+    FAIL) counts="$counts, $1: $mismatches"; failed=$((failed + 1)) ;;
+    *)    counts="$counts, $1: no result"; unfinished=$((unfinished + 1)) ;;
+  esac
+  asserts_all=$((asserts_all + asserts))
 }
 
 # PROOF MODEL
@@ -127,8 +224,13 @@ failed() {
   grep -m1 -E "\] $wire;" "$1/proof/top.sv" | sed 's#.*// ##'
 }
 
+# routes named in the table
+has_route() {
+  awk -v route="$1" '$1 !~ /^#/ && NF { n = split($2, r, ","); for (i = 1; i <= n; i++) if (r[i] == route) found = 1 } END { exit !found }' "$table"
+}
+
 # BASELINE
-if grep -qE '^[^#[:space:]]+[[:space:]]+xcheck[[:space:]]' "$table"; then
+if has_route xcheck; then
   python3 tests/survivors/mutate.py "$out/baseline" - - > /dev/null
   xcheck "$out/baseline"
   if [[ $verdict != PASS ]]; then
@@ -138,60 +240,114 @@ if grep -qE '^[^#[:space:]]+[[:space:]]+xcheck[[:space:]]' "$table"; then
   echo "baseline    xcheck passes on the unmodified RTL (${summary#SUMMARY xcheck: })"
 fi
 
+if has_route concrete; then
+  start=$SECONDS
+  if ! python3 tests/survivors/gen_powerup.py --out "$powerup_vectors" > "$out/powerup_vectors.log" 2>&1; then
+    echo "survivors: test powerup not generated, see $out/powerup_vectors.log"
+    exit 1
+  fi
+  if ! powerup_top "$out/powerup_tb.sv"; then
+    echo "survivors: no instance in rim of a module with a concrete route"
+    exit 1
+  fi
+  python3 tests/survivors/mutate.py "$out/baseline" - - > /dev/null
+  if ! bench_build "$out/baseline"; then
+    echo "survivors: the bench does not build on the unmodified RTL, see $out/baseline/bench.log"
+    exit 1
+  fi
+  powerup_runs "$out/baseline"
+
+  # every bench test once from a random power-up state
+  tests=$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+  for test in $tests; do
+    bench_run "$out/baseline" "$test" tb/vectors "$out/baseline/runs/bench_$test.log" \
+      +verilator+rand+reset+2 +verilator+seed+1
+    powerup_tally "$test"
+  done
+  if [[ $failed -ne 0 || $unfinished -ne 0 || $asserts_all -ne 0 ]]; then
+    echo "survivors: the concrete runs fail on the unmodified RTL (${counts#, }; $asserts_all RTL assertion failures), see $out/baseline/runs"
+    exit 1
+  fi
+  echo "baseline    concrete passes on the unmodified RTL (test powerup with values $powerup_values and seeds $powerup_seeds, $(wc -w <<< "$tests") bench tests with seed 1: 0 mismatches, 0 RTL assertion failures), $((SECONDS - start)) s"
+fi
+
 # SURVIVORS
+# A survivor with several routes must be settled by each of them.
 open=0
-while read -r name route module register depth file line; do
+while read -r name routes module register depth file line; do
   [[ -z $name || $name == \#* ]] && continue
   dir=$out/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  start=$SECONDS
   if ! python3 tests/survivors/mutate.py "$dir" "$file" "$line" > "$dir/mutate.log" 2>&1; then
     echo "$name  OPEN: mutant not built ($(tail -1 "$dir/mutate.log"))"
     open=$((open + 1))
     continue
   fi
 
-  case $route in
-    xcheck)
-      xcheck "$dir"
-      took=$((SECONDS - start))
-      case $verdict in
-        FAIL)
-          echo "$name  KILLED by xcheck: ${summary#SUMMARY xcheck: }, ${took} s"
-          ;;
-        PASS)
-          echo "$name  OPEN: four-state check passes (${summary#SUMMARY xcheck: }), ${took} s"
-          open=$((open + 1))
-          ;;
-        *)
-          echo "$name  OPEN: four-state check did not finish, see $dir/xcheck.log"
-          open=$((open + 1))
-          ;;
-      esac
-      ;;
-    proof)
-      prove "$dir" "$name" "$module" "$register" "$depth"
-      took=$((SECONDS - start))
-      case $status in
-        PASS)
-          echo "$name  PROVED unobservable: $module outputs equal, k-induction depth $depth steps ($((depth / 2)) clk cycles), ${took} s"
-          ;;
-        FAIL)
-          echo "$name  OPEN: counterexample, $(failed "$dir") differs in step $(reached "$dir"), ${took} s"
-          open=$((open + 1))
-          ;;
-        *)
-          echo "$name  OPEN: proof undecided ($status at depth $depth, base case to step $(reached "$dir")), ${took} s"
-          open=$((open + 1))
-          ;;
-      esac
-      ;;
-    *)
-      echo "$name  OPEN: unknown route $route"
-      open=$((open + 1))
-      ;;
-  esac
+  left=0
+  for route in ${routes//,/ }; do
+    start=$SECONDS
+    case $route in
+      xcheck)
+        xcheck "$dir"
+        took=$((SECONDS - start))
+        case $verdict in
+          FAIL)
+            echo "$name  KILLED by xcheck: ${summary#SUMMARY xcheck: }, ${took} s"
+            ;;
+          PASS)
+            echo "$name  OPEN: four-state check passes (${summary#SUMMARY xcheck: }), ${took} s"
+            left=1
+            ;;
+          *)
+            echo "$name  OPEN: four-state check did not finish, see $dir/xcheck.log"
+            left=1
+            ;;
+        esac
+        ;;
+      concrete)
+        if ! bench_build "$dir"; then
+          echo "$name  OPEN: the bench does not build on the mutant, see $dir/bench.log"
+          left=1
+          continue
+        fi
+        powerup_runs "$dir"
+        took=$((SECONDS - start))
+        if [[ $unfinished -ne 0 ]]; then
+          echo "$name  OPEN: concrete runs did not all finish (${counts#, }), see $dir/runs"
+          left=1
+        elif [[ $failed -eq 0 ]]; then
+          echo "$name  OPEN: concrete runs pass (test powerup, mismatches per run ${counts#, }), ${took} s"
+          left=1
+        else
+          echo "$name  KILLED by concrete: test powerup, mismatches per run ${counts#, }, $asserts_all RTL assertion failures, ${took} s"
+        fi
+        ;;
+      proof)
+        prove "$dir" "$name" "$module" "$register" "$depth"
+        took=$((SECONDS - start))
+        case $status in
+          PASS)
+            echo "$name  PROVED unobservable: $module outputs equal, k-induction depth $depth steps ($((depth / 2)) clk cycles), ${took} s"
+            ;;
+          FAIL)
+            echo "$name  OPEN: counterexample, $(failed "$dir") differs in step $(reached "$dir"), ${took} s"
+            left=1
+            ;;
+          *)
+            echo "$name  OPEN: proof undecided ($status at depth $depth, base case to step $(reached "$dir")), ${took} s"
+            left=1
+            ;;
+        esac
+        ;;
+      *)
+        echo "$name  OPEN: unknown route $route"
+        left=1
+        ;;
+    esac
+  done
+  open=$((open + left))
 done < "$table"
 
 if [[ $open -ne 0 ]]; then

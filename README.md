@@ -81,7 +81,7 @@ where the last column says otherwise.
 | Strict antenna deck (a diode counts only once joined) | `make antenna-strict` | pass: 0 markers |
 | Layout measurements | `make measure` | clk insertion 2.997 ns mean, 0.680 ns spread at slow; SRAM clocks 0.24 to 0.44 ns ahead of the mean (`runs/measure_p8.txt`) |
 | Floorplan, pins and scan on the placed database | `make floorplan-check` (CI) | 47 of 47, with `pins/buffers` (P6's placement fails it) |
-| Mutant survivors | `make survivors` (CI) | fill_mask killed by the four-state check; p1_clr and s_left proved unobservable by k-induction |
+| Mutant survivors | `make survivors` (CI) | fill_mask killed by the bench from concrete power-up values (test powerup) and by the four-state check; p1_clr and s_left proved unobservable by k-induction |
 | Clock gating | `make clockgate` | 5,337 of 13,846 flops behind 80 gates (P5's synthesis; RTL unchanged since) |
 
 Each check has been seen to fail on a bad input: `make views-check-selftest`,
@@ -122,11 +122,12 @@ Open:
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
   (design review P-5): four FFT lanes are the only count that clears one
   burst per chirp (`doc/plan.rst`, Size).
-- The fill_mask survivor is killed only by X propagation. With a concrete
-  power-up value the bench passes; a stale request bit is expected to change
-  residuals only within 16 samples of a burst, which the bench does not
-  compare. The two proofs are at module level, with the SRAM read data as a
-  free input (`tests/survivors/README.md`).
+- A stale fill_mask_q changes residuals only where the class of a sample
+  changes within the first chirp after reset. Test powerup has such changes
+  and kills the survivor from concrete power-up values, but none of the twelve
+  bench tests has one, and 8'h01 cannot be seen at all. The two proofs are at
+  module level, with the SRAM read data as a free input
+  (`tests/survivors/README.md`).
 - Weaknesses P-7 (weak bursts are not detected with the reset thresholds)
   and P-8 (slopes midway between grid points) in the review table.
 - The clock pins present 147 fF (`clk`) and 182 fF (`ring_clk`), because they
