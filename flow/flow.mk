@@ -137,3 +137,35 @@ views-files: views-slow
 	$(foreach c,$(VIEWS_CORNERS),cp $(call views_spef,$(c)) $(VIEWS_DIR)/rim_$(c).spef &&) true
 
 include $(FLOW_ROOT)/flow/measure.mk
+
+# SCAN ORDER STUDY
+# Hold repair after the tree with the chains in their placed order and ordered
+# by clock leaf (flow/scan_order.tcl), on STUDY_RESULTS's 4_1_cts.odb with
+# its hold cells removed. Reports in build/scan_order_study.
+STUDY_RESULTS ?= $(FLOW_RESULTS)
+STUDY_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/rim/base
+STUDY_DIR      = $(FLOW_ROOT)/build/scan_order_study
+RIM_SCAN_ROWS ?= 3
+
+.PHONY: scan-order-study scan-order-study-placed scan-order-study-leaf
+scan-order-study: scan-order-study-placed scan-order-study-leaf
+	grep -h '^STUDY' $(STUDY_DIR)/placed.log $(STUDY_DIR)/leaf.log
+
+scan-order-study-placed scan-order-study-leaf: scan-order-study-%:
+	test -f $(STUDY_RESULTS)/4_1_cts.odb && test -f $(STUDY_REPORTS)/scan_chains.rpt
+	mkdir -p $(STUDY_DIR)/$*
+	cp $(STUDY_REPORTS)/scan_chains.rpt $(STUDY_DIR)/$*/scan_chains.rpt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scan_order_study.tcl \
+	  RUN_LOG_NAME_STEM=scan_order_study_$* STUDY_ODB=$(abspath $(STUDY_RESULTS))/4_1_cts.odb \
+	  STUDY_ORDER=$* RIM_SCAN_REPORT=$(STUDY_DIR)/$*/scan_chains.rpt RIM_SCAN_ROWS=$(RIM_SCAN_ROWS) \
+	  > $(STUDY_DIR)/$*.log 2>&1 || { tail -20 $(STUDY_DIR)/$*.log; exit 1; }
+	grep -q 'STUDY hold cells inserted' $(STUDY_DIR)/$*.log
+
+# HOLD CELLS
+# Delay cells of HOLD_ODB (default the final variant's database) by the load
+# that each chain of them drives
+HOLD_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/rim/eco_antenna/6_final.odb
+.PHONY: hold-cells
+hold-cells:
+	test -f $(HOLD_ODB)
+	HOLD_ODB=$(abspath $(HOLD_ODB)) openroad -no_init -no_splash -exit -threads 1 $(FLOW_ROOT)/flow/hold_cells.tcl | grep '^HOLD'
