@@ -24,3 +24,4 @@ P8,b41fa03,groute,0.087,0.00,0.061,0,,,,,0 overflow (Metal2 49.4%); 165 hold buf
 P8,b41fa03,final,0.577,0.00,0.010,,0,110570,,4656.96x1164.24,make signoff from a clean checkout; flow 1 h 32 min on a machine shared with P7; flow's own extraction
 P8,b41fa03,eco,0.167,0.00,0.073,,0,,1917240,4656.96x1164.24,ECO on sign-off's extraction: 11 nets split (20 buffers) and 140 hold buffers; antennas 7 to 0; antenna round had nothing to do; sign-off figures; views check passes (0.032 ns); sign-off failed only on rebuilt (committed views were P6f's)
 P7,f21e8b1,final,0.260,0.00,0.076,,0,110596,1915437,4656.96x1164.24,make signoff from a clean checkout; the same database as P6f at every step; 4 h 31 min on a machine shared with P8; SIGNOFF PASS 30 checks; own views check fails (0.066 ns) as on P6f
+P9,bd6fbba,eco,0.167,0.00,0.073,,0,110733,1917244,4656.96x1164.24,make signoff from a clean checkout of release 1.0: 3 h 14 min; every stage equal to P8 (same tree checksum, netlist, SPEF and recorded figures); SIGNOFF PASS 30 checks and every own check passes

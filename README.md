@@ -9,17 +9,15 @@ unwrapped phase), synthesises it, fits one complex amplitude per channel and
 subtracts it. Further bursts are blanked. Every sample leaves exactly 7,360
 cycles (two chirp intervals) after it arrived.
 
-**Status: release 1.0, signed off at level `rim`.** Run P8 passes the
-release run (`signoff run signoff/rim.toml -D variant=eco_antenna --release`,
-SIGNOFF PASS, 31 checks, at `bcb5ab7`; `runs/signoff_release.txt`) and every
-check of the project's own. P8 was built by `make signoff` from a clean
-checkout at `b41fa03`. That command's own sign-off run failed only on the
-committed views, which were still P6f's and were then replaced by P8's. Release
-1.0 is the commit that carries this README: its design, flow and views are
-those of `bcb5ab7`, and later commits change only records and documents. It
-hands over the GDS, the netlist, SPEF and SDC built by `make views`, and the
-LEF and Liberty in `views/`. Still open: `make signoff` from a clean checkout
-of this commit has not been run (see *Open*).
+**Status: release 1.0, signed off at level `rim`.** Run P9, `make signoff`
+from a clean checkout of `bd6fbba`, gave SIGNOFF PASS (30 checks) and passed
+every check of the project's own, in 3 h 14 min (`runs/p9.rst`,
+`runs/signoff_p9.txt`). It rebuilt run P8 exactly, so the release database is
+P8's, whose release run (`--release`, at `bcb5ab7`) gave SIGNOFF PASS with 31
+checks (`runs/signoff_release.txt`). Release 1.0 hands over the GDS, the
+netlist, SPEF and SDC built by `make views`, and the LEF and Liberty in
+`views/`. Later commits change tests, studies and records, not the design,
+the flow's results or the views.
 
 ![Layout of run P8, 6_final.gds](doc/rim_layout.png)
 
@@ -32,8 +30,9 @@ Final run P8: `make signoff` from a clean checkout at `b41fa03` (RTL frozen at
 `65d719c` plus the state-encoding attribute of `132cb67`; flow with the data-port
 buffers at their pins), database `eco_antenna`. Its views were committed at
 `bcb5ab7`, and the figures below come from the release run on that commit
-(`runs/signoff_release.txt`; `runs/signoff_p8.txt` is the run inside `make
-signoff`, identical but for the stale views).
+(`runs/signoff_release.txt`). Run P9 rebuilt the same database from a clean
+checkout of `bd6fbba`, and its sign-off run has the same figures
+(`runs/signoff_p9.txt`).
 
 | Target (Statement of Work) | Limit | Measured | Source |
 |---|---|---|---|
@@ -65,17 +64,19 @@ signoff`, identical but for the stale views).
 | P6f | antenna round on P6e2 (`make eco-antenna`) | SIGNOFF PASS, 30 checks; views check fails on the ring inputs | `runs/p6.rst` |
 | P7 | `make signoff` from a clean checkout at `f21e8b1` | SIGNOFF PASS, 30 checks, the same database as P6f at every step; views check fails as on P6f; 4 h 31 min beside P8 | `runs/p7.rst` |
 | P8 | `make signoff` from a clean checkout at `b41fa03`, port buffers at their pins | 3 h 24 min; every check passes but rebuilt (views stale by construction); with its views committed, `--release` SIGNOFF PASS, 31 checks | `runs/p8.rst` |
+| P9 | `make signoff` from a clean checkout at `bd6fbba` (release 1.0) | 3 h 14 min; SIGNOFF PASS, 30 checks, every own check passes; P8 rebuilt exactly | `runs/p9.rst` |
+| S1 | study on P8's tree: scan chains ordered by clock leaf | hold cells of the repair after the tree 3,135 to 2,278; scan wire -19% | `runs/s1.rst` |
 
 `runs/runs.csv` has the figures of every stage of every run.
 
 ## Checks of the project's own
 
-Each was run inside `make signoff` of run P8, on its final database, except
-where the last column says otherwise.
+Each was run inside `make signoff` of run P9, on its final database, except
+where the last column says otherwise. P8's run gave the same results.
 
 | Check | Command | Result |
 |---|---|---|
-| Hand-off views against flat timing, tolerance 0.060 ns | `make views-check` | pass: largest difference 0.032 ns (`runs/views_check_p8.txt`) |
+| Hand-off views against flat timing, tolerance 0.060 ns | `make views-check` | pass: largest difference 0.032 ns (`runs/views_check_p8.txt`, the same on P9) |
 | Scan chain flush, 8 chains in shift mode | `make scan-flush` | pass: chains 0-6 of 1,886 flops, chain 7 of 630, 0 mismatches |
 | Four-state reset check | `make xcheck` | pass: no X or Z over 29,247 core cycles (RTL) |
 | Strict antenna deck (a diode counts only once joined) | `make antenna-strict` | pass: 0 markers |
@@ -103,22 +104,23 @@ Closed:
   the register mean, sign-off margins in repair, ECO stage on sign-off's
   extraction, antenna round with gate upsizing, data-port buffers at their pins.
 - `make signoff` from a clean checkout runs every step and check in one
-  command: 3 h 24 min for P8 on a machine shared with P7. P7 rebuilt P6f
-  exactly (same hold repair, wire length, ECO edits and Liberty).
+  command and gives SIGNOFF PASS with every own check passing: 3 h 14 min for
+  P9 at release 1.0. P7 rebuilt P6f and P9 rebuilt P8 exactly.
 - Hand-off views (`make views`): LEF and Liberty at slow and fast committed in
   `views/` from P8 and held to the rebuilt ones by sign-off; hand-off SDC per
   mode and corner, netlist, SPEF and GDS are built. The views check passes.
 - Metal fill and density are left to the SoC (`doc/integration.rst`).
 
 Open:
-- `make signoff` has not been run from a clean checkout of the commit that
-  holds P8's views (`bcb5ab7` or later). P8's own command failed only on the
-  views it replaced; P7 shows that the flow repeats exactly at 8 threads.
 - The kit's extra DRC rules are left out (`decks.extra_rules = false`): they
-  did not finish on P5 in 3 h 15 min. Density rules are not run (no fill).
-- Hold buffers: 3,774 delay cells in P8, in P6 at least half on scan hops between
-  flops on different clock branches (`runs/p6.rst`). Chains ordered by clock
-  leaf would need fewer; not tried.
+  did not finish on P5 in 3 h 15 min, and on P8's GDS they need more memory
+  than this machine has beside a whole sign-off run (`runs/p9.rst`). Density
+  rules are not run (no fill).
+- Hold buffers: 3,774 delay cells in P8, 1,468 of them on scan data pins and
+  950 on SRAM inputs (`make hold-cells`, `runs/hold_cells_p8.txt`). Study S1
+  orders the chains by clock leaf after the tree (`flow/scan_order.tcl`),
+  which cut the repair's cells from 3,135 to 2,278; the release flow does
+  not use it yet.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
   (design review P-5): four FFT lanes are the only count that clears one
   burst per chirp (`doc/plan.rst`, Size).
