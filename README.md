@@ -152,7 +152,7 @@ The whole sign-off from a clean checkout is `make signoff`. Other targets:
 `make vectors bench lanes2 xcheck resets-selftest survivors long clockgate`, `make
 synth floorplan place cts route final`, `make eco`, `make eco-antenna`, `make
 paths`, `make measure`, `make scan-flush`, `make antenna-strict`, `make
-views`, `make views-check`.
+views`, `make views-check`, `make hold-cells`, `make scan-order-study`.
 
 ## Tools
 
