@@ -45,9 +45,9 @@ every bus reads within that at both corners.
 
 Every data port drives or is driven by one buffer placed at its pin, so a data
 input presents at most 11 fF to the SoC. The two clock inputs are the
-exception, because their pins feed the tree's root buffers directly:
-``clk`` presents 147 fF and ``ring_clk`` 182 fF at slow, and the SoC's clock
-driver must be sized for that.
+exception, because the tree's first buffers stand away from their pins and
+the SoC drives that wire: ``clk`` presents 147 fF and ``ring_clk`` 182 fF at
+slow, and the SoC's clock driver must be sized for that.
 
 Notes on the views:
 

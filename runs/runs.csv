@@ -25,3 +25,4 @@ P8,b41fa03,final,0.577,0.00,0.010,,0,110570,,4656.96x1164.24,make signoff from a
 P8,b41fa03,eco,0.167,0.00,0.073,,0,,1917240,4656.96x1164.24,ECO on sign-off's extraction: 11 nets split (20 buffers) and 140 hold buffers; antennas 7 to 0; antenna round had nothing to do; sign-off figures; views check passes (0.032 ns); sign-off failed only on rebuilt (committed views were P6f's)
 P7,f21e8b1,final,0.260,0.00,0.076,,0,110596,1915437,4656.96x1164.24,make signoff from a clean checkout; the same database as P6f at every step; 4 h 31 min on a machine shared with P8; SIGNOFF PASS 30 checks; own views check fails (0.066 ns) as on P6f
 P9,bd6fbba,eco,0.167,0.00,0.073,,0,110733,1917244,4656.96x1164.24,make signoff from a clean checkout of release 1.0: 3 h 14 min; every stage equal to P8 (same tree checksum, netlist, SPEF and recorded figures); SIGNOFF PASS 30 checks and every own check passes
+P10,b16490b,eco,0.110,0.00,0.075,,0,109524,1898256,4656.96x1164.24,branch next: clock port buffers after the tree and scan chains ordered by clock leaf; from P8's placement; clock pins 18 fF; 2601 hold cells; sign-off failed only on rebuilt (release 1.0 views); own checks pass

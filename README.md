@@ -66,6 +66,7 @@ checkout of `bd6fbba`, and its sign-off run has the same figures
 | P8 | `make signoff` from a clean checkout at `b41fa03`, port buffers at their pins | 3 h 24 min; every check passes but rebuilt (views stale by construction); with its views committed, `--release` SIGNOFF PASS, 31 checks | `runs/p8.rst` |
 | P9 | `make signoff` from a clean checkout at `bd6fbba` (release 1.0) | 3 h 14 min; SIGNOFF PASS, 30 checks, every own check passes; P8 rebuilt exactly | `runs/p9.rst` |
 | S1 | study on P8's tree: scan chains ordered by clock leaf | hold cells of the repair after the tree 3,135 to 2,278; scan wire -19% | `runs/s1.rst` |
+| P10 | `make signoff` at `b16490b` (branch `next`) from P8's placement: clock port buffers, scan order by leaf | every check passes but rebuilt (release 1.0's views); clock pins 18 fF; 2,601 hold cells; setup +0.110 ns | `runs/p10.rst` |
 
 `runs/runs.csv` has the figures of every stage of every run.
 
@@ -117,10 +118,11 @@ Open:
   than this machine has beside a whole sign-off run (`runs/p9.rst`). Density
   rules are not run (no fill).
 - Hold buffers: 3,774 delay cells in P8, 1,468 of them on scan data pins and
-  950 on SRAM inputs (`make hold-cells`, `runs/hold_cells_p8.txt`). Study S1
-  orders the chains by clock leaf after the tree (`flow/scan_order.tcl`),
-  which cut the repair's cells from 3,135 to 2,278; the release flow does
-  not use it yet.
+  950 on SRAM inputs (`make hold-cells`, `runs/hold_cells_p8.txt`). Run P10
+  orders the chains by clock leaf after the tree (`flow/scan_order.tcl`,
+  study S1) and has 2,601, 357 of them on scan data pins. Its flow is commit
+  `b16490b` on branch `next`, kept off main until `make signoff` has been run
+  on it from a clean checkout with its views committed.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
   (design review P-5): four FFT lanes are the only count that clears one
   burst per chirp (`doc/plan.rst`, Size).
@@ -132,8 +134,9 @@ Open:
   (`tests/survivors/README.md`).
 - Weaknesses P-7 (weak bursts are not detected with the reset thresholds)
   and P-8 (slopes midway between grid points) in the review table.
-- The clock pins present 147 fF (`clk`) and 182 fF (`ring_clk`), because they
-  feed the tree's root buffers directly.
+- The clock pins present 147 fF (`clk`) and 182 fF (`ring_clk`), because the
+  tree's first buffers stand far from the pins. Run P10 puts a buffer beside
+  each clock pin after the tree: 18 fF for both, with 58 ps more insertion.
 
 ## Use
 
@@ -146,7 +149,7 @@ bench vectors are reproduced by the model, then side by side (`make -j4 ci`)
 the sign-off groups lock, design and bench, coverage and mutants, the
 two-lane test, the four-state check and the survivors check, and the flow through global
 placement with the floorplan and scan check, the early sign-off check and
-the scan flush on the placed netlist (23 minutes on this machine, in a run on a clean clone of `a2a1dbc`).
+the scan flush on the placed netlist (23 minutes on this machine, in a run on a clean clone of `8edc95e`).
 
 The whole sign-off from a clean checkout is `make signoff`. Other targets:
 `make vectors bench lanes2 xcheck resets-selftest survivors long clockgate`, `make
