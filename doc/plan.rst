@@ -127,9 +127,9 @@ half           x = 1,172 and 3,500 um                      2         two quarter
 quarter        x = 590, 1,754, 2,918 and 4,082 um          4         four taps each
 tap            centre of each 582 x 582 um region,         16        tree builder below
                8 columns by 2 rows
-feed           beside a tap, driven by the half or root    as needed up to 8 deep clock gates
+feed           beside a tap, driven by the half or root    varies    up to 8 deep clock gates
                net above the tap's quarter node
-pad            in front of an early tap, feed or           as needed the tap, feed or roots
+pad            in front of an early tap, feed or           varies    the tap, feed or roots
                ungated tree root
 =============  ==========================================  ========  ==========================
 

@@ -51,7 +51,8 @@ SRAM clock against the clk mean, slow, ns   -0.440 to     -0.701 to
 Port registers, worst offset at slow, ns    0.168         0.270
 Clock power, workload, mW                   50.85         57.70
 Total power, workload, mW                   106.76        113.24
-clk tree cells, wire (``make clock-census``)  4,217, 460,694 um  5,148, 418,129 um
+clk tree cells (``make clock-census``)      4,217         5,148
+clk tree wire, um                           460,694       418,129
 Hold delay cells (``make hold-cells``)      3,774         1,701
 Placed cells                                110,733       109,512
 ==========================================  ============  ============

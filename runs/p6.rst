@@ -66,7 +66,7 @@ Capacitance pins       24        0         0
 Slew pins              0         11        0
 Antenna nets           0         1         1
 Routing shorts         205       0         -
-LVS                    16 shorts pass      -
+LVS shorts             16        0         -
 DRC markers            775       0         -
 rtl registers          459       pass      -
 =====================  ========  ========  ========

@@ -14,7 +14,7 @@ Figures
 Item                           P1                  P2
 =============================  ==================  ==================
 synthesised cells              116,770             92,176
-logic cells (no buffers, ties) 106,000 (approx.)   89,214
+logic cells (no buffers/ties)  106,000 (approx.)   89,214
 scan flip-flops                14,422              13,762
 standard-cell area after scan  1,785,573 um2       1,564,695 um2
 utilisation at placement       48.9%               49%

@@ -48,8 +48,8 @@ T7     the same, fixed                             taps within 0.08 ns; probe: r
                                                    (own insertion 0.80 to 0.85 ns) 0.35 ns late; measure:
                                                    mean 3.189, spread 0.770, port registers within 0.265 ns;
                                                    1,582 hold cells at the tree
-T8, T9 T7 with -sink_clustering_levels 2 and 3     the same tree as T7; stopped
-T10    T7 with a feed beside each tap with deep   26 deep gates on 6 feeds in 4 taps, 7 feed pads; gated and
+T8,T9  T7 with -sink_clustering_levels 2 and 3     the same tree as T7; stopped
+T10    T7 with a feed beside each tap with deep    26 deep gates on 6 feeds in 4 taps, 7 feed pads; gated and
        gates, driven one trunk level higher,       ungated means of each tap within 0.16 ns; probe: registers
        and the SRAM hold margin at 0.20 ns         from about 2.2 to 2.47 ns, mean about 2.39 ns; 888 hold
                                                    cells at the tree
@@ -60,11 +60,16 @@ T12    T11 with ``-buf_list`` of sg13g2_buf_4,     the same tree as T11: the tre
 T13    T12 with ``-sink_clustering_buffer``        clock power 49.3 mW, 29% under T10 and 19% under release
        sg13g2_buf_4                                1.0 at this stage; register arrivals within 14 ps of T10's
                                                    at the median and 5 to 20 ps at the ends
+T14    T13 with deep gates grouped on feeds by     11 feeds with 17 pads (T10: 6 and 7); clock power 49.5 mW;
+       their own insertion (flow ``b477c7b``)      measure: mean 3.297 ns, spread 0.472 ns (T10 3.290 and
+                                                   0.541, T13 3.297 and 0.471); the ``u_eng`` context gate
+                                                   (own 1.128 ns) stays 0.115 ns late on its feed
 =====  ==========================================  =========================================================
 
 T7's flow is commit ``8033838``, from which run D1 was started; T10's is the
 commit of run D2. T11 to T13 ran after D2 and set ``RIM_CTS_FLAGS`` on the
-command line; no routed run has used them.
+command line; T14 is the flow of commit ``b477c7b``, from which run D3 was
+started.
 
 Clock power at the tree stage is OpenSTA's clock group at slow with the
 placement estimate and an input activity of 0.1, on the same database for
