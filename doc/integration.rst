@@ -37,8 +37,9 @@ GDS                        ``rim.gds``                           the flow's fina
 
 The LEF and the two Liberty files are committed under ``views/``, and the
 other views come from the build. The committed files were written from run
-D2's final database with sign-off's extraction (release 1.1's candidate;
-release 1.0's, from run P8, are at ``bd6fbba``).
+D2's final database with sign-off's extraction, and run R1 rebuilt them byte
+for byte from a clean checkout of release 1.1 (``0905db8``); release 1.0's,
+from run P8, are at ``bd6fbba``.
 ``make views-check`` compares the port slacks of the Liberty views with flat
 timing of the block at slow and fast, with a tolerance of 0.060 ns. On D2 the
 largest difference is 0.037 ns (``res_dat[88]`` setup at slow), and every bus
@@ -108,7 +109,7 @@ placer puts 0.4 to 1.45 mm from the west edge. Clock nets
 drive at most 8 sinks. The port budgets count from the mean register
 arrival, so the SoC balances its clocks to the mean insertion below.
 
-The table holds the figures of run D2, release 1.1's candidate, measured by
+The table holds the figures of release 1.1 (run D2, rebuilt exactly by R1), measured by
 ``make measure`` on its final database with sign-off's extracted parasitics
 (``runs/measure_d2.txt``). Release 1.0's are in ``runs/measure_p8.txt``.
 

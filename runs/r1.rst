@@ -1,0 +1,95 @@
+===================================================
+R1: make signoff from a clean checkout, release 1.1
+===================================================
+
+Commit ``0905db8`` (run D2's flow and views), ``make signoff`` in a clean
+clone with the locked files beside it, 8 threads, from 14:35 to 17:48
+(3 h 13 min). From 14:58 the machine also ran run D3 at 8 threads, which
+was stopped from 15:03 to 15:48 so that the two sign-off runs would not meet.
+
+======================================  ========
+Step                                    Time
+======================================  ========
+Synthesis, floorplan, placement         18 min
+Tree (``do-cts``)                       14 min
+Global route                            13 min
+Detailed route                          45 min
+Fill, final report, GDS                 8 min
+Sign-off's extraction of the route      5 min
+ECO stage and its report and GDS        31 min
+ECO antenna round with report and GDS   19 min
+Sign-off's extraction, final, views     6 min
+Sign-off run beside the own checks      34 min
+======================================  ========
+
+In the last step the sign-off run took 23 min and the strict antenna deck
+33 min (1,957 s). The command's peak resident memory was 11.0 GB, in one
+process.
+
+Result
+======
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        39 of 39 items passed, 472 s
+    PASS  clocks       16 of 16 items passed, 712 s
+    PASS  lvs          11 of 11 items passed, 1235 s
+    PASS  drc          3 of 3 items passed, 1358 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rim: 30 passed; not applicable: frozen, levels, faults, record
+    VIEWS PASS
+    CHAIN 7 ring_clk report 630 measured 630 compared 3398 mismatches 0
+    SUMMARY xcheck: 29247 core and 6358 ring cycles checked, 0 X/Z values, 0 residual mismatches, 0 other failures
+    antenna: 0 markers
+
+The command ended with exit status 0: the sign-off run gave SIGNOFF PASS and
+every own check passed. The whole console output of the sign-off run is in
+``runs/signoff_r1.txt``; ``runs/signoff.csv`` is the record it wrote.
+
+R1 rebuilt D2 exactly. Synthesis, placement, the tree, the detailed route and
+the final database of the flow have the same checksums as D2's (the global
+route database differs by 112 bytes, its log only in the checksum line), the
+LEF and both Liberty files equal the committed ones byte for byte, and every
+figure of the sign-off run, of ``make measure``, ``make clock-census`` and
+``make hold-cells`` equals D2's (run record D2).
+
+Release run
+===========
+
+``signoff run signoff/rim.toml -D variant=eco_antenna --release`` on R1's
+database in its clone, from 17:48 to 18:09 (21 min), after the record that
+``make signoff`` wrote (``runs/signoff_release_r1.txt``)::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rim: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.1 is commit ``0905db8`` with this verdict. Its main figures:
+
+=========================================  ============  ============
+Figure (sign-off, or the make target)      Release 1.0   Release 1.1
+=========================================  ============  ============
+Setup WNS, func slow, ns                   +0.167        +0.342
+Setup WNS, shift slow, ns                  +3.525        +2.970
+Hold WNS, fast, ns                         +0.073        +0.079
+Hold WNS, slow, ns                         +0.248        +0.278
+Power, workload, mW                        106.76        113.39
+Clock network power, workload, mW          50.85         57.89
+IR drop, %                                 0.089         0.096
+clk mean and spread, slow, ns              2.997, 0.680  2.436, 0.484
+clk mean and spread, fast, ns              1.375, 0.337  1.119, 0.215
+ring_clk mean and spread, slow, ns         1.164, 0.223  1.175, 0.215
+Clock pins, slow Liberty, fF               147, 182      17.9, 17.9
+Hold delay cells                           3,774         1,256
+Cell area, um2                             1,917,244     1,896,803
+Views check, largest difference, ns        0.032         0.037
+=========================================  ============  ============
+
+Not checked
+===========
+
+- The kit's extra DRC rules were not run in R1 (``make drc-extra``, issue
+  for release 1.1, section 4).

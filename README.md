@@ -9,22 +9,26 @@ unwrapped phase), synthesises it, fits one complex amplitude per channel and
 subtracts it. Further bursts are blanked. Every sample leaves exactly 7,360
 cycles (two chirp intervals) after it arrived.
 
-**Status: release 1.0 is signed off at level `rim`; release 1.1 is a
-candidate, not yet signed off.**
+**Status: release 1.1 is signed off at level `rim`.**
 
-- Release 1.0 is commit `bd6fbba`. Run P9, `make signoff` from a clean
-  checkout of it, gave SIGNOFF PASS (30 checks) and passed every check of the
-  project's own in 3 h 14 min (`runs/p9.rst`, `runs/signoff_p9.txt`). To
-  rebuild it: `git checkout bd6fbba`, then `make signoff`.
+- Release 1.1 is commit `0905db8`. Run R1, `make signoff` from a clean
+  checkout of it with the locked files beside it, gave SIGNOFF PASS (30
+  checks, lock included) and passed every check of the project's own in
+  3 h 13 min; the release run (`--release`) on the same database gave
+  SIGNOFF PASS, 31 checks, record included (`runs/r1.rst`, `runs/signoff_r1.txt`,
+  `runs/signoff_release_r1.txt`). R1 rebuilt run D2 exactly, views included.
+  To rebuild it: `git checkout 0905db8`, then `make signoff`.
 - Release 1.1 changes the flow only (`rtl/` and `tb/` as release 1.0 has
   them): a designed clock structure (block plan, Clocks), a buffer beside each
   clock pin, scan chains ordered by clock leaf and half the SRAM hold margin.
-  Its candidate is run D2, whose LEF and Liberty are committed under `views/`
-  at this commit. D2 passed every own check and every sign-off check but
-  rebuilt, which compared release 1.0's views with its own; lock was not
-  applicable in its clone (`runs/d2.rst`). Release 1.1 is declared
-  only once `make signoff` from a clean checkout of this commit gives SIGNOFF
-  PASS; that run is open.
+- Release 1.0 is commit `bd6fbba` (run P9, `runs/p9.rst`). To rebuild it:
+  `git checkout bd6fbba`, then `make signoff`.
+- Main carries run D3's flow after the release (`b477c7b`): the tree
+  builder without dummy loads and with sg13g2_buf_4 leaf buffers, and deep
+  clock gates grouped on feeds by their own insertion. D3 is the third
+  attempt at the missed clock aims; its sign-off run was still going when
+  this commit was made (`runs/runs.csv`), and the views under `views/` are
+  still release 1.1's.
 
 ![Layout of run D2, 6_final.gds](doc/rim_layout_d2.png)
 
@@ -41,11 +45,11 @@ in red from driver to load, macros hatched.
 ## Targets and results
 
 Release 1.0 is run P8 at `bcb5ab7`, rebuilt exactly by P9 at `bd6fbba`
-(`runs/signoff_release.txt`, `runs/signoff_p9.txt`). The 1.1 column is run
-D2 at `8d15cbb` (`runs/signoff_d2.txt`), whose flow is this commit's; it
-stands until the release run replaces it.
+(`runs/signoff_release.txt`, `runs/signoff_p9.txt`). Release 1.1 is run R1
+at `0905db8` (`runs/signoff_r1.txt`, `runs/signoff_release_r1.txt`), which
+rebuilt run D2 exactly.
 
-| Target (Statement of Work) | Limit | Release 1.0 | 1.1 candidate (D2) | Source |
+| Target (Statement of Work) | Limit | Release 1.0 | Release 1.1 (R1) | Source |
 |---|---|---|---|---|
 | Bursts removed per chirp, sustained | 1 per chirp | 10 of 10 (bench `workload`); 200 of 200 (`make long`) | same RTL | sign-off bench; `make long` |
 | Engine cycles per chirp | <= 3,680 | 3,421 (bench), 3,422 (200 chirps) | 3,421 | same |
@@ -67,7 +71,7 @@ stands until the release run replaces it.
 The clock structure's own aims (issue for release 1.1, block plan, Clocks),
 at slow in func with sign-off's extraction of the final layout:
 
-| Aim | Release 1.0 | D1 | D2 (1.1 candidate) | Met |
+| Aim | Release 1.0 | D1 | D2 = release 1.1 (R1) | Met |
 |---|---|---|---|---|
 | `clk` mean insertion <= 2.4 ns | 2.997 | 2.319 | 2.436 | no, by 36 ps |
 | `clk` spread <= 0.40 ns | 0.680 | 0.745 | 0.484 | no |
@@ -80,8 +84,8 @@ at slow in func with sign-off's extraction of the final layout:
 | Hold delay cells <= 2,600 (`make hold-cells`) | 3,774 | 1,701 | 1,256 | yes |
 | Setup at slow >= +0.167 ns, hold met | +0.167 | +0.229 | +0.342 | yes |
 
-The three missed aims, their causes and the next attempt are in the open
-items below and in `runs/d2.rst`.
+The three missed aims, their causes and the third attempt (D3) are in the
+open items below and in `runs/d2.rst`.
 
 ## Runs
 
@@ -100,30 +104,33 @@ items below and in `runs/d2.rst`.
 | T1 to T13 | clock-tree stage on release 1.0's placement, one change at a time | trunk and taps, gate moves, pads, feeds; T11 to T13 on clock power | `runs/t_clock.rst` |
 | D1 | `make signoff` at `8033838` from P8's placement: trunk, taps, gates at the taps | every check passes but rebuilt; mean 2.319 ns, spread 0.745 ns; clock 57.70 mW; 1,701 hold cells; strict antenna deck 10 markers at one clock gate | `runs/d1.rst` |
 | D2 | `make signoff` at `8d15cbb` from P8's placement: D1 with feeds for deep gates | every check passes but rebuilt; mean 2.436 ns, spread 0.484 ns; clock 57.89 mW; 1,256 hold cells; views committed as the 1.1 candidate | `runs/d2.rst` |
+| T14 | clock-tree stage at `b477c7b` | deep gates grouped by own insertion on 11 feeds; clock power 49.5 mW at the tree | `runs/t_clock.rst` |
+| R1 | `make signoff` from a clean checkout at `0905db8` (release 1.1) | 3 h 13 min; SIGNOFF PASS, 30 checks, every own check passes; D2 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r1.rst` |
 
 `runs/runs.csv` has the figures of every stage of every run.
 
 ## Checks of the project's own
 
-Each was run inside `make signoff` of run P9 (release 1.0) and of run D2
-(1.1 candidate), on the final database, except where the table says
-otherwise.
+Each was run inside `make signoff` of run P9 (release 1.0) and of run R1
+(release 1.1), on the final database, except where the table says
+otherwise. R1's results equal D2's.
 
-| Check | Command | Release 1.0 (P9) | 1.1 candidate (D2) |
+| Check | Command | Release 1.0 (P9) | Release 1.1 (R1) |
 |---|---|---|---|
 | Hand-off views against flat timing, tolerance 0.060 ns | `make views-check` | pass: 0.032 ns | pass: 0.037 ns (`res_dat[88]` setup, slow) |
 | Scan chain flush, 8 chains in shift mode | `make scan-flush` | pass: 0 mismatches | pass: chains 0-6 of 1,886 flops, chain 7 of 630, 0 mismatches |
 | Four-state reset check | `make xcheck` | pass | pass: no X or Z over 29,247 core cycles (RTL) |
 | Strict antenna deck (a diode counts only once joined) | `make antenna-strict` | pass: 0 markers | pass: 0 markers (D1: 10 markers at one clock gate) |
 | Layout measurements | `make measure` | `runs/measure_p8.txt` | `runs/measure_d2.txt` |
-| Clock network census | `make clock-census` | 4,217 cells, 460,694 um (run on P8 by hand) | `runs/clock_census_d2.txt`, run by hand |
-| Hold delay cells by load | `make hold-cells` | `runs/hold_cells_p8.txt` | `runs/hold_cells_d2.txt`, run by hand |
+| Clock network census | `make clock-census` | 4,217 cells, 460,694 um (run on P8 by hand) | 5,172 cells, 419,199 um, as `runs/clock_census_d2.txt` |
+| Hold delay cells by load | `make hold-cells` | `runs/hold_cells_p8.txt` | 1,256 cells, as `runs/hold_cells_d2.txt` |
 | Floorplan, pins and scan on the placed database | `make floorplan-check` (CI) | 47 of 47 | placement unchanged |
 | Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL |
 | Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL |
 
 The census and hold-cell targets joined `make signoff`'s own checks after
-D2 started, so on D2 they were run by hand on its final database.
+D2 started: on D2 they were run by hand on its final database, and in R1
+inside `make signoff`.
 
 Each check has been seen to fail on a bad input: `make views-check-selftest`,
 `scan-flush-selftest`, `resets-selftest`, `survivors-selftest`,
@@ -146,9 +153,13 @@ Closed:
   extraction, antenna round with gate upsizing, data-port buffers at their pins.
 - `make signoff` from a clean checkout runs every step and check in one
   command and gives SIGNOFF PASS with every own check passing: 3 h 14 min for
-  P9 at release 1.0. P7 rebuilt P6f and P9 rebuilt P8 exactly.
+  P9 at release 1.0, 3 h 13 min for R1 at release 1.1. P7 rebuilt P6f, P9
+  rebuilt P8 and R1 rebuilt D2 exactly.
+- Release 1.1 (`0905db8`): SIGNOFF PASS from a clean checkout (R1), every own
+  check passing, views recommitted and held by rebuilt, `--release` SIGNOFF
+  PASS with the record written (`runs/signoff.csv`).
 - Hand-off views (`make views`): LEF and Liberty at slow and fast committed in
-  `views/`, now from D2 (release 1.0's are at `bd6fbba`), and held to the
+  `views/`, from D2 = release 1.1 (release 1.0's are at `bd6fbba`), and held to the
   rebuilt ones by sign-off; hand-off SDC per mode and corner, netlist, SPEF
   and GDS are built. The views check passes.
 - Release 1.1's clock structure: trunk, taps, feeds and pads found by query
@@ -161,10 +172,6 @@ Closed:
 - Metal fill and density are left to the SoC (`doc/integration.rst`).
 
 Open:
-- The release run: `make signoff` from a clean checkout of this commit, to
-  show D2 rebuilt exactly with its views and give SIGNOFF PASS with every
-  own check passing (about 3 h 10 min, as P9), then `--release` and
-  `--record`. Until it passes, release 1.0 stands.
 - Three clock aims are missed in D2 (`runs/d2.rst`): mean insertion 2.436
   against 2.4 ns, spread 0.484 against 0.40 ns, clock network power 57.89
   against 50.85 mW. Two routed attempts were made (D1, D2). A third is
@@ -173,8 +180,10 @@ Open:
   (`RIM_CTS_FLAGS`), the clock group's power fell by 29% against D2's tree
   and 19% against release 1.0's, with register arrivals within 20 ps of
   D2's. It needs a routed run, with the deep gates grouped on feeds by their
-  own insertion for the spread, before it could replace D2; the release run
-  of D2 then has to be repeated on it.
+  own insertion for the spread, before it could replace D2. That routed run
+  is D3 (flow `b477c7b`), started beside R1; its result is not in this
+  commit. Were it to replace release 1.1's figures, its views would need
+  committing and a clean-checkout run of that commit.
 - The strict antenna deck passed on D2 (0 markers) but found 10 markers on
   D1 at one clock gate's CLK input (`u_east/u_det1/u_win_cg`), which the flow
   had moved up its tap's tree onto a longer net; sign-off's antenna check
@@ -183,7 +192,8 @@ Open:
 - The kit's extra DRC rules are left out of `signoff/rim.toml`
   (`decks.extra_rules = false`). `make drc-extra` runs them with a copy that
   differs only there, and is to run once on release 1.1's GDS with nothing
-  else on the machine (over 3 h, about 30 GB); it has not run yet. Density
+  else on the machine (over 3 h, about 30 GB); it has not run yet, since R1
+  and D3 filled this session's machine time. Density
   rules are not run (no fill).
 - Design review C-5 (scan hops across tap seams) and C-7 (no single row of
   taps) are left as they are.
