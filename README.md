@@ -23,12 +23,11 @@ cycles (two chirp intervals) after it arrived.
   clock pin, scan chains ordered by clock leaf and half the SRAM hold margin.
 - Release 1.0 is commit `bd6fbba` (run P9, `runs/p9.rst`). To rebuild it:
   `git checkout bd6fbba`, then `make signoff`.
-- Main carries run D3's flow after the release (`b477c7b`): the tree
-  builder without dummy loads and with sg13g2_buf_4 leaf buffers, and deep
-  clock gates grouped on feeds by their own insertion. D3 is the third
-  attempt at the missed clock aims; its sign-off run was still going when
-  this commit was made (`runs/runs.csv`), and the views under `views/` are
-  still release 1.1's.
+- Main's flow, constraints and views are release 1.1's: `make signoff` on
+  this commit rebuilds it. Run D3 (flow `b477c7b`, since reverted on main),
+  the third attempt at the missed clock aims, cut the clock network's power
+  to 33.13 mW but is no release candidate: it fails the strict antenna deck
+  at one net and makes `ring_clk` and the mean worse (`runs/d3.rst`).
 
 ![Layout of run D2, 6_final.gds](doc/rim_layout_d2.png)
 
@@ -71,21 +70,21 @@ rebuilt run D2 exactly.
 The clock structure's own aims (issue for release 1.1, block plan, Clocks),
 at slow in func with sign-off's extraction of the final layout:
 
-| Aim | Release 1.0 | D1 | D2 = release 1.1 (R1) | Met |
-|---|---|---|---|---|
-| `clk` mean insertion <= 2.4 ns | 2.997 | 2.319 | 2.436 | no, by 36 ps |
-| `clk` spread <= 0.40 ns | 0.680 | 0.745 | 0.484 | no |
-| SRAM clock lead as planned (>= 0.3 ns ahead of the mean) | 0.24 to 0.44 | 0.38 to 0.70 | 0.36 to 0.67 | yes |
-| Port registers within 3% of the period (0.261 ns) | 0.168 | 0.270 | 0.220 | yes |
-| Clock network power below 50.85 mW | 50.85 | 57.70 | 57.89 | no |
-| Tree cells, clock wire (`make clock-census`) | 4,217, 460,694 um | 5,148, 418,129 um | 5,172, 419,199 um | report |
-| `ring_clk` no worse than 1.164 ns mean, 0.223 ns spread | 1.164, 0.223 | 1.185, 0.216 | 1.175, 0.215 | mean 11 ps later (pin buffer) |
-| Clock pins <= 20 fF, slow Liberty | 147, 182 fF | - | 17.9, 17.9 fF | yes |
-| Hold delay cells <= 2,600 (`make hold-cells`) | 3,774 | 1,701 | 1,256 | yes |
-| Setup at slow >= +0.167 ns, hold met | +0.167 | +0.229 | +0.342 | yes |
+| Aim | Release 1.0 | D1 | D2 = release 1.1 (R1) | D3 | Met in release 1.1 |
+|---|---|---|---|---|---|
+| `clk` mean insertion <= 2.4 ns | 2.997 | 2.319 | 2.436 | 2.469 | no, by 36 ps |
+| `clk` spread <= 0.40 ns | 0.680 | 0.745 | 0.484 | 0.402 | no |
+| SRAM clock lead as planned (>= 0.3 ns ahead of the mean) | 0.24 to 0.44 | 0.38 to 0.70 | 0.36 to 0.67 | 0.33 to 0.67 | yes |
+| Port registers within 3% of the period (0.261 ns) | 0.168 | 0.270 | 0.220 | 0.236 | yes |
+| Clock network power below 50.85 mW | 50.85 | 57.70 | 57.89 | 33.13 | no |
+| Tree cells, clock wire (`make clock-census`) | 4,217, 460,694 um | 5,148, 418,129 um | 5,172, 419,199 um | 4,005, 415,436 um | report |
+| `ring_clk` no worse than 1.164 ns mean, 0.223 ns spread | 1.164, 0.223 | 1.185, 0.216 | 1.175, 0.215 | 1.198, 0.261 | mean 11 ps later (pin buffer) |
+| Clock pins <= 20 fF, slow Liberty | 147, 182 fF | - | 17.9, 17.9 fF | 17.8, 18.2 fF | yes |
+| Hold delay cells <= 2,600 (`make hold-cells`) | 3,774 | 1,701 | 1,256 | 1,261 | yes |
+| Setup at slow >= +0.167 ns, hold met | +0.167 | +0.229 | +0.342 | +0.208 | yes |
 
-The three missed aims, their causes and the third attempt (D3) are in the
-open items below and in `runs/d2.rst`.
+Three routed attempts were made (D1, D2, D3); the aims that release 1.1
+misses, their best figures and causes are in the open items below.
 
 ## Runs
 
@@ -105,6 +104,7 @@ open items below and in `runs/d2.rst`.
 | D1 | `make signoff` at `8033838` from P8's placement: trunk, taps, gates at the taps | every check passes but rebuilt; mean 2.319 ns, spread 0.745 ns; clock 57.70 mW; 1,701 hold cells; strict antenna deck 10 markers at one clock gate | `runs/d1.rst` |
 | D2 | `make signoff` at `8d15cbb` from P8's placement: D1 with feeds for deep gates | every check passes but rebuilt; mean 2.436 ns, spread 0.484 ns; clock 57.89 mW; 1,256 hold cells; views committed as the 1.1 candidate | `runs/d2.rst` |
 | T14 | clock-tree stage at `b477c7b` | deep gates grouped by own insertion on 11 feeds; clock power 49.5 mW at the tree | `runs/t_clock.rst` |
+| D3 | `make signoff` at `b477c7b` from P8's placement: leaf buffers, no dummy loads, feeds by own insertion | every sign-off check passes but rebuilt; mean 2.469 ns, spread 0.402 ns; clock 33.13 mW, total 88.40 mW; `ring_clk` 1.198, 0.261 ns; strict antenna deck 8 markers at one buffer input | `runs/d3.rst` |
 | R1 | `make signoff` from a clean checkout at `0905db8` (release 1.1) | 3 h 13 min; SIGNOFF PASS, 30 checks, every own check passes; D2 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r1.rst` |
 
 `runs/runs.csv` has the figures of every stage of every run.
@@ -172,29 +172,41 @@ Closed:
 - Metal fill and density are left to the SoC (`doc/integration.rst`).
 
 Open:
-- Three clock aims are missed in D2 (`runs/d2.rst`): mean insertion 2.436
-  against 2.4 ns, spread 0.484 against 0.40 ns, clock network power 57.89
-  against 50.85 mW. Two routed attempts were made (D1, D2). A third is
-  measured at the tree stage only (trials T11 to T13, `runs/t_clock.rst`):
-  without the tree builder's dummy loads and with sg13g2_buf_4 leaf buffers
-  (`RIM_CTS_FLAGS`), the clock group's power fell by 29% against D2's tree
-  and 19% against release 1.0's, with register arrivals within 20 ps of
-  D2's. It needs a routed run, with the deep gates grouped on feeds by their
-  own insertion for the spread, before it could replace D2. That routed run
-  is D3 (flow `b477c7b`), started beside R1; its result is not in this
-  commit. Were it to replace release 1.1's figures, its views would need
-  committing and a clean-checkout run of that commit.
-- The strict antenna deck passed on D2 (0 markers) but found 10 markers on
-  D1 at one clock gate's CLK input (`u_east/u_det1/u_win_cg`), which the flow
-  had moved up its tap's tree onto a longer net; sign-off's antenna check
-  passed on both. A diode beside each moved clock gate's CLK pin would close
-  this for any later tree.
+- Release 1.1 misses three clock aims, after three routed attempts (D1, D2,
+  D3; `runs/d1.rst`, `runs/d2.rst`, `runs/d3.rst`):
+  - mean insertion 2.436 against 2.4 ns. Best: 2.319 ns in D1, whose gated
+    branches were then 0.35 ns late. The pads that balance the taps only add
+    delay, so the mean follows the latest tap (`clk_tap_2_1`, 1,207
+    registers).
+  - spread 0.484 against 0.40 ns. Best: 0.402 ns in D3, with deep gates
+    grouped on feeds by their own insertion.
+  - clock network power 57.89 against 50.85 mW: the tree builder's 1,227
+    dummy loads and sg13g2_buf_16 everywhere. Best: 33.13 mW in D3, without
+    dummy loads and with sg13g2_buf_4 leaf buffers.
+  - `ring_clk`'s mean is 11 ps later than release 1.0's, the pin buffer's
+    delay (spread 8 ps better).
+
+  D3 is no release candidate: one net fails the strict antenna deck (ratio
+  200.24 against 200, no diode, passed by the flow's own check, so the ECO's
+  antenna rounds never opened), and it builds `ring_clk`'s tree with the
+  same leaf buffers (1.198, 0.261 ns). A fourth attempt would take D3's flow,
+  build `ring_clk` in a call of its own with the stock buffers, and run the
+  first antenna round with its 30% margin whatever the flow's check says;
+  its views would then need committing and a clean-checkout run of that
+  commit.
+- The strict antenna deck passed on D2 = release 1.1 (0 markers) but found
+  10 markers on D1 at one clock gate's CLK input (`u_east/u_det1/u_win_cg`),
+  which the flow had moved up its tap's tree onto a longer net, and 8 on D3
+  at one buffer input; sign-off's antenna check passed on all three. A diode
+  beside each moved clock gate's CLK pin, and the margin round above, would
+  close this for any later tree.
 - The kit's extra DRC rules are left out of `signoff/rim.toml`
   (`decks.extra_rules = false`). `make drc-extra` runs them with a copy that
   differs only there, and is to run once on release 1.1's GDS with nothing
-  else on the machine (over 3 h, about 30 GB); it has not run yet, since R1
-  and D3 filled this session's machine time. Density
-  rules are not run (no fill).
+  else on the machine (over 3 h, about 30 GB). It was started on release
+  1.1's GDS in R1's clone once R1 and D3 had ended, and had not ended when
+  this commit was made: its time, peak memory and markers are not recorded
+  yet. Density rules are not run (no fill).
 - Design review C-5 (scan hops across tap seams) and C-7 (no single row of
   taps) are left as they are.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
