@@ -186,6 +186,24 @@ delay between taps and between gated and ungated branches, and the routed
 wire, about 0.3 ns in all. The port registers at the bus gaps lie in columns
 1 to 6 and must come within 3% of the period (0.261 ns) of the mean.
 
+As built in release 1.1 (run D2, rebuilt by R1), with sign-off's extraction
+at slow in func:
+
+==================================  ==========  ==============
+Figure                              Derived     Release 1.1
+==================================  ==========  ==============
+``clk`` mean insertion, ns          about 2.4   2.436
+``clk`` spread, ns                  about 0.3   0.484
+SRAM clock lead on the mean, ns     >= 0.3      0.36 to 0.67
+Port registers from the mean, ns    <= 0.261    0.220
+==================================  ==========  ==============
+
+The spread's top end is the window gate of ``u_west/u_det1``, which shares a
+feed and its pads with eight queue gates of deeper own insertion. Run D3
+grouped feeds by own insertion and reached 0.402 ns, and with sg13g2_buf_4
+leaf buffers and no dummy loads cut the clock network from 57.89 to 33.13 mW,
+at a mean of 2.469 ns (run record D3); its flow is not release 1.1's.
+
 After the tree the sign-off SDC is read again with ``::clock_tree_built``, so
 the port budgets move to the measured mean arrival, and setup and hold are
 repaired at both corners. SRAM inputs get 0.20 ns of extra hold margin in the
