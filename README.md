@@ -23,21 +23,21 @@ cycles (two chirp intervals) after it arrived.
   clock pin, scan chains ordered by clock leaf and half the SRAM hold margin.
 - Release 1.0 is commit `bd6fbba` (run P9, `runs/p9.rst`). To rebuild it:
   `git checkout bd6fbba`, then `make signoff`.
-- Main's flow, constraints and views are release 1.1's: `make signoff` on
-  this commit rebuilds it. Run D3 (flow `b477c7b`, since reverted on main),
+- Main differs from `0905db8` only in documents and run records: its flow,
+  constraints, RTL, bench and views are release 1.1's. Run D3 (flow `b477c7b`, since reverted on main),
   the third attempt at the missed clock aims, cut the clock network's power
   to 33.13 mW but is no release candidate: it fails the strict antenna deck
   at one net and makes `ring_clk` and the mean worse (`runs/d3.rst`).
 
-![Layout of run D2, 6_final.gds](doc/rim_layout_d2.png)
+![Layout of release 1.1 (run D2), 6_final.gds](doc/rim_layout_d2.png)
 
-Run D2's GDS, 4,672.32 x 1,179.36 um, eight SRAMs along the long edges
+Release 1.1's GDS (run D2, which R1 rebuilt), 4,672.32 x 1,179.36 um, eight SRAMs along the long edges
 (`flow/layout_picture.py`, platform layer colours). Release 1.0's is
 `doc/rim_layout.png`.
 
-![Clock network of run D2](doc/rim_clock.png)
+![Clock network of release 1.1 (run D2)](doc/rim_clock.png)
 
-Run D2's `clk` network (`make clock-picture`): registers coloured by their
+Release 1.1's `clk` network (`make clock-picture`): registers coloured by their
 tap, black behind a clock gate on a feed, grey for `ring_clk`, the trunk
 in red from driver to load, macros hatched.
 
