@@ -88,8 +88,31 @@ Cell area, um2                             1,917,244     1,896,803
 Views check, largest difference, ns        0.032         0.037
 =========================================  ============  ============
 
-Not checked
-===========
+Extra DRC rules
+===============
 
-- The kit's extra DRC rules were not run in R1 (``make drc-extra``, issue
-  for release 1.1, section 4).
+``make drc-extra`` in R1's clone on release 1.1's GDS, after R1, its release
+run and run D3 had ended, with nothing else running on the machine: the
+sign-off drc check alone, from a copy of ``signoff/rim.toml`` that differs
+only in ``decks.extra_rules = true``. Started at 18:44. The check splits the
+decks into parts, each a KLayout process of one thread:
+
+==============  ==========================  ============  ========
+Part            Rules                       Time          Markers
+==============  ==========================  ============  ========
+front, back,    main rules                  10, 8, 11     0
+wells                                       min
+extra1, 2, 3    latch-up (LU), one each     17, 21, 20    0
+                                            min
+extra5          slots, fill-layer rules     10 min        0
+extra0          seal ring, pad, device      not ended     -
+                and resistor rules
+extra4          latch-up (LU), two rules    not ended     -
+==============  ==========================  ============  ========
+
+At 3 h 19 min in, parts extra0 and extra4 were still running, each on one
+core at full load since 18:49 with a steady 5.4 and 3.6 GB, and the session's
+end was near, so the run was stopped there. The machine's memory in use was
+at most 22.2 GB (sampled every 30 s). The seven parts that ended found no
+marker; the check as a whole did not end, so it is no pass, and the two
+parts' markers are unknown.

@@ -203,10 +203,13 @@ Open:
 - The kit's extra DRC rules are left out of `signoff/rim.toml`
   (`decks.extra_rules = false`). `make drc-extra` runs them with a copy that
   differs only there, and is to run once on release 1.1's GDS with nothing
-  else on the machine (over 3 h, about 30 GB). It was started on release
-  1.1's GDS in R1's clone once R1 and D3 had ended, and had not ended when
-  this commit was made: its time, peak memory and markers are not recorded
-  yet. Density rules are not run (no fill).
+  else on the machine. Run on release 1.1's GDS alone on the machine, it
+  did not end: after 3 h 19 min, two of its nine deck parts (seal ring, pad and
+  device rules; two latch-up rules) were still running on one core each,
+  and the run was stopped before the session's end. The seven parts that
+  ended found 0 markers; memory in use peaked at 22.2 GB (`runs/r1.rst`,
+  Extra DRC rules). It stays open: it is no pass. Density rules are not run
+  (no fill).
 - Design review C-5 (scan hops across tap seams) and C-7 (no single row of
   taps) are left as they are.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
