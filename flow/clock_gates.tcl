@@ -89,8 +89,8 @@ foreach entry $gates {
   set own [expr {[rim_mean $registers] - $at}]
   set target [expr {[dict get $means $tap] - $own}]
   if {$at > $target + $::env(RIM_CLOCK_PAD_NS) / 2.0} {
-    dict lappend deep $tap $gate
-    puts [format "deep clock gate %s: CLK %.3f ns, target %.3f" [$gate getName] $at $target]
+    dict lappend deep $tap [list $gate $own]
+    puts [format "deep clock gate %s: CLK %.3f ns, own %.3f ns, target %.3f" [$gate getName] $at $own $target]
   }
 }
 set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -101,7 +101,23 @@ dict for {tap members} $deep {
   set node [[rim_driver [[$tap_inst findITerm A] getNet]] getInst]
   set source [[$node findITerm A] getNet]
   lassign [$tap_inst getLocation] x y
-  for {set first 0} {$first < [llength $members]} {incr first 8} {
+  # Gates of like own insertion share a feed, at most eight: a feed's pads
+  # then suit each of its gates
+  set groups {}
+  set group {}
+  foreach member [lsort -real -decreasing -index 1 $members] {
+    lassign $member gate own
+    if {[llength $group] == 8 || ([llength $group] && $first_own - $own > $::env(RIM_CLOCK_PAD_NS) / 2.0)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set first_own $own
+    }
+    lappend group $gate
+  }
+  lappend groups $group
+  foreach group $groups {
     set name clk_feed_[llength $feeds]
     set feed [odb::dbInst_create $block $master $name]
     $feed setLocation $x $y
@@ -110,14 +126,14 @@ dict for {tap members} $deep {
     set out [odb::dbNet_create $block ${name}_clk]
     $out setSigType CLOCK
     [$feed findITerm X] connect $out
-    foreach gate [lrange $members $first [expr {$first + 7}]] {
+    foreach gate $group {
       set ck [$gate findITerm CLK]
       set old [$ck getNet]
       $ck disconnect
       $ck connect $out
       rim_drop_empty $old
     }
-    lappend feeds [list $feed $tap [lrange $members $first [expr {$first + 7}]]]
+    lappend feeds [list $feed $tap $group]
     dict lappend ::rim_tap_feeds $tap $name
   }
 }

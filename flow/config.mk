@@ -94,7 +94,10 @@ export PRE_CTS_TCL         = $(RIM_ROOT)/flow/clock_trunk.tcl
 export RIM_CLOCK_COLUMNS   = 8
 export RIM_CLOCK_ROWS      = 2
 export RIM_CLOCK_REPEAT_UM = 1200
-export RIM_CTS_FLAGS       =
+# No dummy loads, and sg13g2_buf_4 leaf buffers under the taps: the tree
+# builder otherwise puts sg13g2_buf_16 everywhere (trials T11 to T13)
+export RIM_CTS_FLAGS       = -dont_use_dummy_load -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 # Pad buffers ahead of early taps (flow/clock_balance.tcl): one sg13g2_buf_4
 # adds about 0.125 ns at slow; a deficit within 0.04 ns of a whole pad gets it
 export RIM_CLOCK_BALANCE_NS = 0.04

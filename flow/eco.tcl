@@ -144,10 +144,15 @@ proc rim_eco {} {
   # Antenna repair on the new wires: diodes, then the router again, at most
   # three rounds. Without a margin one diode went in a round and a Metal2 net
   # at twice the ratio still failed after three (run P6e), so each round
-  # repairs to 30% below the limit.
+  # repairs to 30% below the limit. The first round repairs whatever the
+  # check says: in run D3 the check passed a net that the kit's deck, which
+  # counts a diode only where it is joined, read at 200.24 against 200.
   for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas]} break
+    if {$round > 1 && ![check_antennas]} break
+    set cells [llength [[ord::get_db_block] getInsts]]
     repair_antennas -ratio_margin 30
+    puts "ECO: antenna round $round, [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] diodes"
+    if {[llength [[ord::get_db_block] getInsts]] == $cells} break
     detailed_placement
     detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/rim_eco_drc.rpt
   }

@@ -1,3 +1,31 @@
+# RING_CLK TREE
+# The leaf buffers of RIM_CTS_FLAGS serve clk. ring_clk's tree, its gates'
+# branches included, keeps sg13g2_buf_16 throughout as the stock tree has it
+# (D3: 0.261 ns spread with sg13g2_buf_4 leaves).
+set ring_buf [[ord::get_db] findMaster sg13g2_buf_16]
+set nets [list [[ord::get_db_block] findNet ring_clk]]
+set swapped 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $name]} {
+      if {$name ne "sg13g2_buf_16"} {
+        $inst swapMaster $ring_buf
+        incr swapped
+      }
+      lappend nets [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_*lgcp* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+puts "ring_clk tree: $swapped buffers to sg13g2_buf_16"
+estimate_parasitics -placement
+
 source $::env(RIM_ROOT)/flow/clock_ports.tcl
 
 # CLOCK ARRIVALS
