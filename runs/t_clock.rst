@@ -1,5 +1,5 @@
 =====================================================
-T1 to T13: clock structure trials at the tree stage
+T1 to T15: clock structure trials at the tree stage
 =====================================================
 
 Each trial ran the clock-tree stage (``do-cts`` with the flow's
@@ -64,12 +64,21 @@ T14    T13 with deep gates grouped on feeds by     11 feeds with 17 pads (T10: 6
        their own insertion (flow ``b477c7b``)      measure: mean 3.297 ns, spread 0.472 ns (T10 3.290 and
                                                    0.541, T13 3.297 and 0.471); the ``u_eng`` context gate
                                                    (own 1.128 ns) stays 0.115 ns late on its feed
+T15    T14 with ``ring_clk``'s tree kept at        a second ``clock_tree_synthesis`` in one session, for
+       sg13g2_buf_16; the ECO's first antenna      ``ring_clk`` alone, failed: CTS-0065 at characterisation,
+       round always repairs (flow ``be10aa2``)     and a crash (signal 11) in the register split after
+                                                   ``reset_cts_config``, whole or of the wire unit alone. So
+                                                   the 70 tree buffers below ``ring_clk`` go to sg13g2_buf_16
+                                                   after the builder (``swapMaster``, then
+                                                   ``estimate_parasitics``, else EST-0104). ``ring_clk``
+                                                   1.506 ns mean, 0.302 ns spread (T14 1.522 and 0.312, T10
+                                                   1.508 and 0.307); ``clk`` as T14
 =====  ==========================================  =========================================================
 
 T7's flow is commit ``8033838``, from which run D1 was started; T10's is the
 commit of run D2. T11 to T13 ran after D2 and set ``RIM_CTS_FLAGS`` on the
 command line; T14 is the flow of commit ``b477c7b``, from which run D3 was
-started.
+started, and T15 that of ``be10aa2``, from which run D4 was started.
 
 Clock power at the tree stage is OpenSTA's clock group at slow with the
 placement estimate and an input activity of 0.1, on the same database for
