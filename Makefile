@@ -132,7 +132,8 @@ include flow/flow.mk
 
 # KIT'S EXTRA DRC RULES
 # sign-off's drc with the kit's extra rules on the final GDS, alone on the
-# machine (over 3 h and about 30 GB): rim.toml with decks.extra_rules = true.
+# machine (two of its parts had not ended after 3 h 19 min; 22 GB in use):
+# rim.toml with decks.extra_rules = true.
 # Memory is sampled machine-wide every 30 s.
 .PHONY: drc-extra
 drc-extra:
@@ -144,6 +145,16 @@ drc-extra:
 	  --only drc --out build/signoff/drc_extra > build/drc_extra.txt; status=$$?; kill $$sampler; \
 	tail -n 3 build/drc_extra.txt; grep 'Elapsed' build/drc_extra.time; \
 	echo "machine memory in use at most: $$(sort -n build/drc_extra.mem | tail -n 1) MB"; exit $$status
+
+# The kit's extra-rule deck as the kit runs it (deep mode, 8 threads) on the
+# final GDS: sign-off's flat parts of it do not end on this die
+.PHONY: drc-extra-deep drc-extra-deep-selftest
+drc-extra-deep:
+	bash flow/drc_extra_deep.sh $(FINAL_RESULTS)/6_final.gds build/drc_extra_deep
+
+# the same on a GDS with one NWell under its minimum width, which must fail
+drc-extra-deep-selftest:
+	bash tests/drc_extra/selftest.sh
 
 # STRICT ANTENNA CHECK
 # The kit's antenna deck, counting a diode only where it is already joined

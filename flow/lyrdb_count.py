@@ -1,25 +1,19 @@
-"""Count the markers of a KLayout report database by rule.
-
-python3 flow/lyrdb_count.py REPORT.lyrdb
-Prints one line per rule with markers, then ANTENNA PASS (none) or ANTENNA
-FAIL (exit 1). A missing or unreadable report is a failure.
-"""
 import collections
 import sys
 import xml.etree.ElementTree as ET
 
 
-def main(path):
+def main(path, label="ANTENNA"):
     try:
         root = ET.parse(path).getroot()
     except (OSError, ET.ParseError) as err:
-        print(f"antenna: cannot read {path}: {err}")
-        print("ANTENNA FAIL")
+        print(f"{label.lower()}: cannot read {path}: {err}")
+        print(f"{label} FAIL")
         return 1
     items = root.find("items")
     if items is None:
-        print(f"antenna: {path} has no items section")
-        print("ANTENNA FAIL")
+        print(f"{label.lower()}: {path} has no items section")
+        print(f"{label} FAIL")
         return 1
     counts = collections.Counter()
     for item in items.findall("item"):
@@ -27,10 +21,10 @@ def main(path):
     for rule, count in sorted(counts.items()):
         print(f"rule {rule}: {count} markers")
     total = sum(counts.values())
-    print(f"antenna: {total} markers")
-    print("ANTENNA PASS" if total == 0 else "ANTENNA FAIL")
+    print(f"{label.lower()}: {total} markers")
+    print(f"{label} PASS" if total == 0 else f"{label} FAIL")
     return 0 if total == 0 else 1
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(*sys.argv[1:3]))
