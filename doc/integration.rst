@@ -37,17 +37,19 @@ GDS                        ``rim.gds``                           the flow's fina
 
 The LEF and the two Liberty files are committed under ``views/``, and the
 other views come from the build. The committed files were written from run
-D2's final database with sign-off's extraction, and run R1 rebuilt them byte
-for byte from a clean checkout of release 1.1 (``0905db8``); release 1.0's,
-from run P8, are at ``bd6fbba``.
+D4's final database with sign-off's extraction, the candidate for release
+1.2, which no clean-checkout run has rebuilt yet. Release 1.1's, from run D2
+and rebuilt byte for byte by R1, are at ``0905db8``; release 1.0's, from run
+P8, at ``bd6fbba``.
 ``make views-check`` compares the port slacks of the Liberty views with flat
-timing of the block at slow and fast, with a tolerance of 0.060 ns. On D2 the
-largest difference is 0.037 ns (``res_dat[88]`` setup at slow), and every bus
-reads within that at both corners.
+timing of the block at slow and fast, with a tolerance of 0.060 ns. On D4 the
+largest difference is 0.035 ns (``res_dat[88]`` setup at slow; D2: 0.037 ns),
+and every bus reads within that at both corners.
 
 Every port drives or is driven by one buffer placed at its pin, so a data
-input presents at most 11 fF to the SoC and each clock input 17.9 fF at slow
-(release 1.0: 147 fF on ``clk`` and 182 fF on ``ring_clk``).
+input presents at most 11 fF to the SoC and the clock inputs 17.8 fF
+(``clk``) and 18.2 fF (``ring_clk``) at slow (release 1.1: 17.9 fF each;
+release 1.0: 147 and 182 fF).
 
 Notes on the views:
 
@@ -109,23 +111,25 @@ placer puts 0.4 to 1.45 mm from the west edge. Clock nets
 drive at most 8 sinks. The port budgets count from the mean register
 arrival, so the SoC balances its clocks to the mean insertion below.
 
-The table holds the figures of release 1.1 (run D2, rebuilt exactly by R1), measured by
+The table holds the figures of run D4, whose views are committed, measured by
 ``make measure`` on its final database with sign-off's extracted parasitics
-(``runs/measure_d2.txt``). Release 1.0's are in ``runs/measure_p8.txt``.
+(``runs/measure_d4.txt``). Release 1.1's are in ``runs/measure_d2.txt``
+(``clk`` 2.436 ns mean and 0.484 ns spread at slow, ``ring_clk`` 1.175 and
+0.215 ns), release 1.0's in ``runs/measure_p8.txt``.
 
 ========  =====  ======  ======  ========  ========  ========  ========
 Clock     Mode   Corner  Sinks   Min, ns   Mean, ns  Max, ns   Spread, ns
 ========  =====  ======  ======  ========  ========  ========  ========
-clk       func   slow    13,202  2.157     2.436     2.641     0.484
-clk       func   fast    13,202  0.984     1.119     1.199     0.215
-clk       shift  slow    13,202  2.157     2.436     2.641     0.484
-clk       shift  fast    13,202  0.984     1.119     1.199     0.215
-ring_clk  func   slow    630     0.999     1.175     1.213     0.215
-ring_clk  func   fast    630     0.461     0.539     0.560     0.099
-ring_clk  shift  slow    630     0.999     1.175     1.213     0.215
-ring_clk  shift  fast    630     0.461     0.539     0.560     0.099
-SRAM clk  both   slow    12      1.768     -         2.072     -0.669 to -0.364 from the clk mean
-SRAM clk  both   fast    12      0.828     -         0.956     -0.291 to -0.163 from the clk mean
+clk       func   slow    13,202  2.214     2.449     2.616     0.402
+clk       func   fast    13,202  1.001     1.120     1.186     0.184
+clk       shift  slow    13,202  2.214     2.449     2.616     0.402
+clk       shift  fast    13,202  1.001     1.120     1.186     0.184
+ring_clk  func   slow    630     1.007     1.179     1.220     0.213
+ring_clk  func   fast    630     0.468     0.543     0.564     0.096
+ring_clk  shift  slow    630     1.007     1.179     1.220     0.213
+ring_clk  shift  fast    630     0.468     0.543     0.564     0.096
+SRAM clk  both   slow    12      1.771     -         2.126     -0.678 to -0.323 from the clk mean
+SRAM clk  both   fast    12      0.823     -         0.964     -0.296 to -0.156 from the clk mean
 ========  =====  ======  ======  ========  ========  ========  ========
 
 Insertion is measured at the register clock pins, and spread is max minus
@@ -158,11 +162,12 @@ Metal5     horizontal  1.6 um, 25.2 um       over each macro only, to its Metal4
 TopMetal1  vertical    2.2 um, 75.6 um       supply pins and straps, one pair per pitch
 =========  ==========  ====================  ==========================================
 
-Static IR drop with ideal supplies at the TopMetal1 pins was 0.096% (1.15 mV)
-in sign-off run D2, against a limit of 3% per rail (release 1.0: 0.089%). The
-drop in the SoC's grid adds to this. Power in the workload bench was
-113.39 mW in the same run (clock network 57.89 mW, sequential 40.90 mW,
-macros 7.66 mW; release 1.0: 106.76 mW with 50.85 mW of clock).
+Static IR drop with ideal supplies at the TopMetal1 pins was 0.092% (1.11 mV)
+in sign-off run D4, against a limit of 3% per rail (release 1.1: 0.096%,
+release 1.0: 0.089%). The drop in the SoC's grid adds to this. Power in the
+workload bench was 88.49 mW in the same run (clock network 33.22 mW,
+sequential 40.67 mW, macros 7.66 mW; release 1.1: 113.39 mW with 57.89 mW of
+clock; release 1.0: 106.76 mW with 50.85 mW).
 
 Reset
 =====
@@ -182,7 +187,7 @@ Scan
 All flip-flops are scan flops in eight chains. Chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``. Within each chain the flops are ordered
 by clock leaf after the tree (``flow/scan_order.tcl``). The lengths are
-those of run D2, checked by ``make scan-flush`` on its final netlist.
+those of runs D2 and D4 (the same), checked by ``make scan-flush`` on each final netlist.
 
 =======  ============  ===============
 Chains   Clock         Flops per chain

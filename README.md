@@ -23,11 +23,16 @@ cycles (two chirp intervals) after it arrived.
   clock pin, scan chains ordered by clock leaf and half the SRAM hold margin.
 - Release 1.0 is commit `bd6fbba` (run P9, `runs/p9.rst`). To rebuild it:
   `git checkout bd6fbba`, then `make signoff`.
-- Main differs from `0905db8` only in documents and run records: its flow,
-  constraints, RTL, bench and views are release 1.1's. Run D3 (flow `b477c7b`, since reverted on main),
-  the third attempt at the missed clock aims, cut the clock network's power
-  to 33.13 mW but is no release candidate: it fails the strict antenna deck
-  at one net and makes `ring_clk` and the mean worse (`runs/d3.rst`).
+- Main is the candidate for a release 1.2, not yet signed off: its flow is
+  run D4's (`be10aa2`, the fourth attempt at the missed clock aims) and its
+  views are D4's; RTL, bench and constraints are release 1.1's. D4 cut the
+  clock network's power from 57.89 to 33.22 mW and the spread from 0.484 to
+  0.402 ns, and passed every sign-off check but rebuilt (release 1.1's views,
+  now replaced by D4's, with which `--only rebuilt` passes) and a mutants
+  bench that found its script busy (rerun alone: pass), and every own check
+  (`runs/d4.rst`). Release 1.2 needs `make signoff` from a clean checkout of
+  main and `--release`; neither has run. Release 1.1's views are at
+  `0905db8`.
 
 ![Layout of release 1.1 (run D2), 6_final.gds](doc/rim_layout_d2.png)
 
@@ -39,7 +44,8 @@ Release 1.1's GDS (run D2, which R1 rebuilt), 4,672.32 x 1,179.36 um, eight SRAM
 
 Release 1.1's `clk` network (`make clock-picture`): registers coloured by their
 tap, black behind a clock gate on a feed, grey for `ring_clk`, the trunk
-in red from driver to load, macros hatched.
+in red from driver to load, macros hatched. Run D4's, on main, has the same trunk, taps
+and feeds: `doc/rim_clock_d4.png`.
 
 ## Targets and results
 
@@ -70,21 +76,23 @@ rebuilt run D2 exactly.
 The clock structure's own aims (issue for release 1.1, block plan, Clocks),
 at slow in func with sign-off's extraction of the final layout:
 
-| Aim | Release 1.0 | D1 | D2 = release 1.1 (R1) | D3 | Met in release 1.1 |
-|---|---|---|---|---|---|
-| `clk` mean insertion <= 2.4 ns | 2.997 | 2.319 | 2.436 | 2.469 | no, by 36 ps |
-| `clk` spread <= 0.40 ns | 0.680 | 0.745 | 0.484 | 0.402 | no |
-| SRAM clock lead as planned (>= 0.3 ns ahead of the mean) | 0.24 to 0.44 | 0.38 to 0.70 | 0.36 to 0.67 | 0.33 to 0.67 | yes |
-| Port registers within 3% of the period (0.261 ns) | 0.168 | 0.270 | 0.220 | 0.236 | yes |
-| Clock network power below 50.85 mW | 50.85 | 57.70 | 57.89 | 33.13 | no |
-| Tree cells, clock wire (`make clock-census`) | 4,217, 460,694 um | 5,148, 418,129 um | 5,172, 419,199 um | 4,005, 415,436 um | report |
-| `ring_clk` no worse than 1.164 ns mean, 0.223 ns spread | 1.164, 0.223 | 1.185, 0.216 | 1.175, 0.215 | 1.198, 0.261 | mean 11 ps later (pin buffer) |
-| Clock pins <= 20 fF, slow Liberty | 147, 182 fF | - | 17.9, 17.9 fF | 17.8, 18.2 fF | yes |
-| Hold delay cells <= 2,600 (`make hold-cells`) | 3,774 | 1,701 | 1,256 | 1,261 | yes |
-| Setup at slow >= +0.167 ns, hold met | +0.167 | +0.229 | +0.342 | +0.208 | yes |
+| Aim | Release 1.0 | D1 | D2 = release 1.1 (R1) | D3 | D4 = main | Met in release 1.1 | Met in D4 |
+|---|---|---|---|---|---|---|---|
+| `clk` mean insertion <= 2.4 ns | 2.997 | 2.319 | 2.436 | 2.469 | 2.449 | no, by 36 ps | no, by 49 ps |
+| `clk` spread <= 0.40 ns | 0.680 | 0.745 | 0.484 | 0.402 | 0.402 | no | no, by 2 ps |
+| SRAM clock lead as planned (>= 0.3 ns ahead of the mean) | 0.24 to 0.44 | 0.38 to 0.70 | 0.36 to 0.67 | 0.33 to 0.67 | 0.32 to 0.68 | yes | yes |
+| Port registers within 3% of the period (0.261 ns) | 0.168 | 0.270 | 0.220 | 0.236 | 0.235 | yes | yes |
+| Clock network power below 50.85 mW | 50.85 | 57.70 | 57.89 | 33.13 | 33.22 | no | yes |
+| Tree cells, clock wire (`make clock-census`) | 4,217, 460,694 um | 5,148, 418,129 um | 5,172, 419,199 um | 4,005, 415,436 um | 4,005, 415,475 um | report | report |
+| `ring_clk` no worse than 1.164 ns mean, 0.223 ns spread | 1.164, 0.223 | 1.185, 0.216 | 1.175, 0.215 | 1.198, 0.261 | 1.179, 0.213 | mean 11 ps later (pin buffer) | mean 15 ps later (pin buffer) |
+| Clock pins <= 20 fF, slow Liberty | 147, 182 fF | - | 17.9, 17.9 fF | 17.8, 18.2 fF | 17.8, 18.2 fF | yes | yes |
+| Hold delay cells <= 2,600 (`make hold-cells`) | 3,774 | 1,701 | 1,256 | 1,261 | 1,249 | yes | yes |
+| Setup at slow >= +0.167 ns, hold met | +0.167 | +0.229 | +0.342 | +0.208 | +0.256 | yes | yes |
 
-Three routed attempts were made (D1, D2, D3); the aims that release 1.1
-misses, their best figures and causes are in the open items below.
+Four routed attempts were made (D1 to D4); the aims that release 1.1 and
+D4 miss, their best figures and causes are in the open items below. D4's
+figures are from sign-off and `make measure` on its own database, not from
+a clean-checkout run.
 
 ## Runs
 
@@ -106,6 +114,8 @@ misses, their best figures and causes are in the open items below.
 | T14 | clock-tree stage at `b477c7b` | deep gates grouped by own insertion on 11 feeds; clock power 49.5 mW at the tree | `runs/t_clock.rst` |
 | D3 | `make signoff` at `b477c7b` from P8's placement: leaf buffers, no dummy loads, feeds by own insertion | every sign-off check passes but rebuilt; mean 2.469 ns, spread 0.402 ns; clock 33.13 mW, total 88.40 mW; `ring_clk` 1.198, 0.261 ns; strict antenna deck 8 markers at one buffer input | `runs/d3.rst` |
 | R1 | `make signoff` from a clean checkout at `0905db8` (release 1.1) | 3 h 13 min; SIGNOFF PASS, 30 checks, every own check passes; D2 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r1.rst` |
+| T15 | clock-tree stage at `be10aa2` | a second tree-builder call for `ring_clk` fails in one session; its 70 buffers swapped to sg13g2_buf_16 instead | `runs/t_clock.rst` |
+| D4 | `make signoff` at `be10aa2` from P8's placement: D3 with `ring_clk` at sg13g2_buf_16, first antenna round always | 2 h 20 min from the tree; all but rebuilt and a busy-script mutants start pass (mutants alone: pass); clock 33.22 mW; spread 0.402 ns; strict antenna 0 markers; views committed | `runs/d4.rst` |
 
 `runs/runs.csv` has the figures of every stage of every run.
 
@@ -172,34 +182,31 @@ Closed:
 - Metal fill and density are left to the SoC (`doc/integration.rst`).
 
 Open:
-- Release 1.1 misses three clock aims, after three routed attempts (D1, D2,
-  D3; `runs/d1.rst`, `runs/d2.rst`, `runs/d3.rst`):
-  - mean insertion 2.436 against 2.4 ns. Best: 2.319 ns in D1, whose gated
-    branches were then 0.35 ns late. The pads that balance the taps only add
-    delay, so the mean follows the latest tap (`clk_tap_2_1`, 1,207
-    registers).
-  - spread 0.484 against 0.40 ns. Best: 0.402 ns in D3, with deep gates
-    grouped on feeds by their own insertion.
-  - clock network power 57.89 against 50.85 mW: the tree builder's 1,227
-    dummy loads and sg13g2_buf_16 everywhere. Best: 33.13 mW in D3, without
-    dummy loads and with sg13g2_buf_4 leaf buffers.
-  - `ring_clk`'s mean is 11 ps later than release 1.0's, the pin buffer's
-    delay (spread 8 ps better).
+- Release 1.1 misses three clock aims after three routed attempts (D1, D2,
+  D3); a fourth (D4, main) meets the power aim and misses two
+  (`runs/d1.rst` to `runs/d4.rst`):
+  - mean insertion: 2.436 ns in release 1.1 and 2.449 ns in D4, against
+    2.4 ns. Best: 2.319 ns in D1, whose gated branches were then 0.35 ns
+    late. The pads that balance the taps only add delay, so the mean follows
+    the latest tap (`clk_tap_2_1`, 1,207 registers), and D4's sg13g2_buf_4
+    leaf buffers are slower than sg13g2_buf_16.
+  - spread: 0.484 ns in release 1.1, 0.402 ns in D3 and D4, against 0.40 ns,
+    with deep gates grouped on feeds by their own insertion.
+  - clock network power: 57.89 mW in release 1.1 (the tree builder's 1,227
+    dummy loads and sg13g2_buf_16 everywhere) against 50.85 mW; D4 meets it
+    at 33.22 mW, without dummy loads and with sg13g2_buf_4 leaves on `clk`.
+  - `ring_clk`'s mean is 11 ps (release 1.1) and 15 ps (D4) later than
+    release 1.0's, the pin buffer's delay; its spread is better in both.
 
-  D3 is no release candidate: one net fails the strict antenna deck (ratio
-  200.24 against 200, no diode, passed by the flow's own check, so the ECO's
-  antenna rounds never opened), and it builds `ring_clk`'s tree with the
-  same leaf buffers (1.198, 0.261 ns). A fourth attempt would take D3's flow,
-  build `ring_clk` in a call of its own with the stock buffers, and run the
-  first antenna round with its 30% margin whatever the flow's check says;
-  its views would then need committing and a clean-checkout run of that
-  commit.
-- The strict antenna deck passed on D2 = release 1.1 (0 markers) but found
-  10 markers on D1 at one clock gate's CLK input (`u_east/u_det1/u_win_cg`),
-  which the flow had moved up its tap's tree onto a longer net, and 8 on D3
-  at one buffer input; sign-off's antenna check passed on all three. A diode
-  beside each moved clock gate's CLK pin, and the margin round above, would
-  close this for any later tree.
+  D4 is a release candidate only once a clean checkout of main passes
+  `make signoff` and `--release`.
+- The strict antenna deck passed on D2 = release 1.1 and on D4 (0 markers)
+  but found 10 markers on D1 at one clock gate's CLK input
+  (`u_east/u_det1/u_win_cg`), which the flow had moved up its tap's tree onto
+  a longer net, and 8 on D3 at one buffer input; sign-off's antenna check
+  passed on all four. D4's first antenna round, which repairs to 30% below
+  the limit whatever OpenROAD's check says, added no diode, so it is not
+  shown to cure such a net; no diode is put beside moved clock gates.
 - The kit's extra DRC rules are left out of `signoff/rim.toml`
   (`decks.extra_rules = false`). `make drc-extra` runs them with a copy that
   differs only there, and is to run once on release 1.1's GDS with nothing
