@@ -147,7 +147,7 @@ drc-extra:
 	echo "machine memory in use at most: $$(sort -n build/drc_extra.mem | tail -n 1) MB"; exit $$status
 
 # The kit's extra-rule deck as the kit runs it (deep mode, 8 threads) on the
-# final GDS: sign-off's flat parts of it do not end on this die
+# final GDS
 .PHONY: drc-extra-deep drc-extra-deep-selftest
 drc-extra-deep:
 	bash flow/drc_extra_deep.sh $(FINAL_RESULTS)/6_final.gds build/drc_extra_deep

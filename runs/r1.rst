@@ -116,3 +116,42 @@ end was near, so the run was stopped there. The machine's memory in use was
 at most 22.2 GB (sampled every 30 s). The seven parts that ended found no
 marker; the check as a whole did not end, so it is no pass, and the two
 parts' markers are unknown.
+
+Second attempt
+--------------
+
+``make drc-extra`` again on the same GDS in the same clone, alone on the
+machine, from 22:22 to 23:43 on 2026-12-25 (UTC). The seven parts ended as
+before with 0 markers: front 10 min, back 9, wells 11, extra1 17, extra2 21,
+extra3 20, extra5 11. Parts extra0 and extra4 again ran on one core each with
+a steady 5.4 and 3.6 GB. Stack samples 25 minutes apart (gdb, attached for a
+second) found extra0 in a flat distance check and extra4 in a flat
+interacting step of a compound check, both times at the same resident size.
+The check runs these parts in flat mode on one thread (their command lines
+in ``build/signoff/drc_extra/drc``), where its main parts run distance
+checks in tiles; the kit's own runner runs the same deck in deep mode. The
+run was stopped after 1 h 21 min, with memory in use at most 22.3 GB, and
+the deep-mode run below was started.
+
+Kit's deck in deep mode
+-----------------------
+
+``flow/drc_extra_deep.sh`` (``make drc-extra-deep``) runs the kit's
+extra-rule deck, unchanged, in the kit's default deep mode on 8 threads on
+the same GDS (``6_final.gds`` of R1's final variant). Started at 23:44; trial
+T15, run D4 and a CI dry run ran beside it from 23:45. After 1 h it used one to one
+and a half cores and 9.8 GB, and from then on its resident size did not
+change. A stack sample at 3 h 45 min found one worker thread in a compound
+check (a Boolean of edges inside a logical condition) on one cell's
+context, the other workers idle. It had not ended after 3 h 54 min and was stopped
+at 03:38 on 2026-12-26, before the session's landing. It writes its rule lines only at
+the end, so which rules had run is unknown.
+
+So the extra rules have ended on this die in neither mode: sign-off's flat
+parts extra0 and extra4 (3 h 19 min and 1 h 21 min) and the kit's deep
+run (3 h 54 min). The seven parts that ended found 0 markers; the rules of
+extra0 (seal ring, pad, device and resistor rules) and extra4 (LU.c, LU.c1)
+are unchecked. The self-test of ``make drc-extra-deep`` (a 0.50 um NWell)
+gives one NW.a marker and DRC FAIL in 4 s. A next attempt would run the deck
+on windows of the die under a terminal, to which KLayout's Ruby writes each
+rule's line as it ends, to find the rules that take the time.

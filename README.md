@@ -114,6 +114,7 @@ a clean-checkout run.
 | T14 | clock-tree stage at `b477c7b` | deep gates grouped by own insertion on 11 feeds; clock power 49.5 mW at the tree | `runs/t_clock.rst` |
 | D3 | `make signoff` at `b477c7b` from P8's placement: leaf buffers, no dummy loads, feeds by own insertion | every sign-off check passes but rebuilt; mean 2.469 ns, spread 0.402 ns; clock 33.13 mW, total 88.40 mW; `ring_clk` 1.198, 0.261 ns; strict antenna deck 8 markers at one buffer input | `runs/d3.rst` |
 | R1 | `make signoff` from a clean checkout at `0905db8` (release 1.1) | 3 h 13 min; SIGNOFF PASS, 30 checks, every own check passes; D2 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r1.rst` |
+| Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), then the kit's deck in deep mode (`make drc-extra-deep`) | none ended: stopped after 3 h 19 min, 1 h 21 min and 3 h 54 min; 0 markers in the seven parts that ended | `runs/r1.rst` |
 | T15 | clock-tree stage at `be10aa2` | a second tree-builder call for `ring_clk` fails in one session; its 70 buffers swapped to sg13g2_buf_16 instead | `runs/t_clock.rst` |
 | D4 | `make signoff` at `be10aa2` from P8's placement: D3 with `ring_clk` at sg13g2_buf_16, first antenna round always | 2 h 20 min from the tree; all but rebuilt and a busy-script mutants start pass (mutants alone: pass); clock 33.22 mW; spread 0.402 ns; strict antenna 0 markers; views committed | `runs/d4.rst` |
 
@@ -136,6 +137,7 @@ otherwise. R1's results equal D2's.
 | Hold delay cells by load | `make hold-cells` | `runs/hold_cells_p8.txt` | 1,256 cells, as `runs/hold_cells_d2.txt` |
 | Floorplan, pins and scan on the placed database | `make floorplan-check` (CI) | 47 of 47 | placement unchanged |
 | Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL |
+| Kit's extra DRC rules, kit's deep mode | `make drc-extra-deep` | not run | not ended after 3 h 54 min on release 1.1's GDS, stopped |
 | Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL |
 
 The census and hold-cell targets joined `make signoff`'s own checks after
@@ -146,7 +148,8 @@ Each check has been seen to fail on a bad input: `make views-check-selftest`,
 `scan-flush-selftest`, `resets-selftest`, `survivors-selftest`,
 `long-selftest`, the floorplan check on P6's placement, the antenna deck
 on P6's GDS (12 markers), `make clock-census` on a placed database (79
-unrouted clock nets) and `make clockgate` with a group row removed.
+unrouted clock nets), `make clockgate` with a group row removed and `make
+drc-extra-deep-selftest` (a 0.50 um NWell: one NW.a marker, DRC FAIL).
 
 ## Closed and open
 
@@ -208,15 +211,18 @@ Open:
   the limit whatever OpenROAD's check says, added no diode, so it is not
   shown to cure such a net; no diode is put beside moved clock gates.
 - The kit's extra DRC rules are left out of `signoff/rim.toml`
-  (`decks.extra_rules = false`). `make drc-extra` runs them with a copy that
-  differs only there, and is to run once on release 1.1's GDS with nothing
-  else on the machine. Run on release 1.1's GDS alone on the machine, it
-  did not end: after 3 h 19 min, two of its nine deck parts (seal ring, pad and
-  device rules; two latch-up rules) were still running on one core each,
-  and the run was stopped before the session's end. The seven parts that
-  ended found 0 markers; memory in use peaked at 22.2 GB (`runs/r1.rst`,
-  Extra DRC rules). It stays open: it is no pass. Density rules are not run
-  (no fill).
+  (`decks.extra_rules = false`) and have never ended on this die.
+  `make drc-extra` runs sign-off's drc check with a copy that differs only
+  there. Alone on the machine on release 1.1's GDS it was stopped twice,
+  after 3 h 19 min and after 1 h 21 min, with two of its nine deck parts
+  (extra0: seal ring, pad, device and resistor rules; extra4: LU.c and
+  LU.c1) still running flat on one core each at an unchanged resident size;
+  the seven parts that ended found 0 markers, and memory in use peaked at
+  22.3 GB. `make drc-extra-deep` runs the kit's deck unchanged in the kit's
+  own deep mode on 8 threads: on the same GDS it had not ended after
+  3 h 54 min, one worker busy in one check, and was stopped. The rules of
+  extra0 and extra4 are unchecked (`runs/r1.rst`, Extra DRC rules). Density
+  rules are not run (no fill).
 - Design review C-5 (scan hops across tap seams) and C-7 (no single row of
   taps) are left as they are.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
@@ -242,14 +248,14 @@ bench vectors are reproduced by the model, then side by side (`make -j4 ci`)
 the sign-off groups lock, design and bench, coverage and mutants, the
 two-lane test, the four-state check and the survivors check, and the flow through global
 placement with the floorplan and scan check, the early sign-off check and
-the scan flush on the placed netlist (20 minutes on this machine, in a run on a clean clone of `1fbcf26`).
+the scan flush on the placed netlist (22 minutes on this machine, in a run on a clean clone of `32e6bac`).
 
 The whole sign-off from a clean checkout is `make signoff`. Other targets:
 `make vectors bench lanes2 xcheck resets-selftest survivors long clockgate`, `make
 synth floorplan place cts route final`, `make eco`, `make eco-antenna`, `make
 paths`, `make measure`, `make scan-flush`, `make antenna-strict`, `make
 views`, `make views-check`, `make hold-cells`, `make clock-census`, `make
-clock-picture`, `make drc-extra`, `make scan-order-study`.
+clock-picture`, `make drc-extra`, `make drc-extra-deep`, `make scan-order-study`.
 
 ## Tools
 
