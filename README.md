@@ -172,8 +172,8 @@ Closed:
   check passing, views recommitted and held by rebuilt, `--release` SIGNOFF
   PASS with the record written (`runs/signoff.csv`).
 - Hand-off views (`make views`): LEF and Liberty at slow and fast committed in
-  `views/`, from D2 = release 1.1 (release 1.0's are at `bd6fbba`), and held to the
-  rebuilt ones by sign-off; hand-off SDC per mode and corner, netlist, SPEF
+  `views/`, from D4 on main (release 1.1's, from D2, are at `0905db8`, release
+  1.0's at `bd6fbba`), and held to the rebuilt ones by sign-off; hand-off SDC per mode and corner, netlist, SPEF
   and GDS are built. The views check passes.
 - Release 1.1's clock structure: trunk, taps, feeds and pads found by query
   (`flow/clock_trunk.tcl`, `flow/clock_gates.tcl`, `flow/clock_balance.tcl`),
