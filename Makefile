@@ -127,6 +127,7 @@ ci-sim: model-test vectors-check
 ci-flow: place
 	$(MAKE) floorplan-check early
 	$(MAKE) scan-flush SCAN_ODB=$(FLOW_PLACED_ODB)
+	$(MAKE) drc-extra-deep-selftest drc-extra-tiled-selftest
 
 include flow/flow.mk
 
@@ -146,15 +147,15 @@ drc-extra:
 	tail -n 3 build/drc_extra.txt; grep 'Elapsed' build/drc_extra.time; \
 	echo "machine memory in use at most: $$(sort -n build/drc_extra.mem | tail -n 1) MB"; exit $$status
 
-# The kit's extra-rule deck as the kit runs it (deep mode, 8 threads) on the
-# final GDS
-.PHONY: drc-extra-deep drc-extra-deep-selftest
-drc-extra-deep:
-	bash flow/drc_extra_deep.sh $(FINAL_RESULTS)/6_final.gds build/drc_extra_deep
+# The kit's extra-rule deck on the final GDS on 8 threads: as the kit runs it
+# (deep mode), and in KLayout's tiled mode
+.PHONY: drc-extra-deep drc-extra-tiled drc-extra-deep-selftest drc-extra-tiled-selftest
+drc-extra-deep drc-extra-tiled: drc-extra-%:
+	bash flow/drc_extra_kit.sh $(FINAL_RESULTS)/6_final.gds build/drc_extra_$* $*
 
 # the same on a GDS with one NWell under its minimum width, which must fail
-drc-extra-deep-selftest:
-	bash tests/drc_extra/selftest.sh
+drc-extra-deep-selftest drc-extra-tiled-selftest: drc-extra-%-selftest:
+	bash tests/drc_extra/selftest.sh $*
 
 # STRICT ANTENNA CHECK
 # The kit's antenna deck, counting a diode only where it is already joined

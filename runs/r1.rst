@@ -136,7 +136,7 @@ the deep-mode run below was started.
 Kit's deck in deep mode
 -----------------------
 
-``flow/drc_extra_deep.sh`` (``make drc-extra-deep``) runs the kit's
+``flow/drc_extra_kit.sh`` in mode deep (``make drc-extra-deep``) runs the kit's
 extra-rule deck, unchanged, in the kit's default deep mode on 8 threads on
 the same GDS (``6_final.gds`` of R1's final variant). Started at 23:44; trial
 T15, run D4 and a CI dry run ran beside it from 23:45. After 1 h it used one to one
