@@ -37,8 +37,8 @@ GDS                        ``rim.gds``                           the flow's fina
 
 The LEF and the two Liberty files are committed under ``views/``, and the
 other views come from the build. The committed files were written from run
-D4's final database with sign-off's extraction, the candidate for release
-1.2, which no clean-checkout run has rebuilt yet. Release 1.1's, from run D2
+D4's final database with sign-off's extraction: release 1.2, rebuilt byte
+for byte by run R2 from a clean checkout. Release 1.1's, from run D2
 and rebuilt byte for byte by R1, are at ``0905db8``; release 1.0's, from run
 P8, at ``bd6fbba``.
 ``make views-check`` compares the port slacks of the Liberty views with flat
@@ -111,7 +111,8 @@ placer puts 0.4 to 1.45 mm from the west edge. Clock nets
 drive at most 8 sinks. The port budgets count from the mean register
 arrival, so the SoC balances its clocks to the mean insertion below.
 
-The table holds the figures of run D4, whose views are committed, measured by
+The table holds the figures of run D4 (release 1.2, which run R2 rebuilt
+with equal figures), whose views are committed, measured by
 ``make measure`` on its final database with sign-off's extracted parasitics
 (``runs/measure_d4.txt``). Release 1.1's are in ``runs/measure_d2.txt``
 (``clk`` 2.436 ns mean and 0.484 ns spread at slow, ``ring_clk`` 1.175 and

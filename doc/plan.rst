@@ -205,8 +205,8 @@ leaf buffers and no dummy loads cut the clock network from 57.89 to 33.13 mW,
 at a mean of 2.469 ns (run record D3); its flow is not release 1.1's. Run
 D4 kept D3's tree and brought ``ring_clk``'s back to sg13g2_buf_16: ``clk``
 2.449 ns mean and 0.402 ns spread, ``ring_clk`` 1.179 and 0.213 ns, clock
-network 33.22 mW (run record D4); its flow and views are main's, the
-candidate for release 1.2.
+network 33.22 mW (run record D4); its flow and views are release 1.2's,
+which run R2 rebuilt from a clean checkout (run record R2).
 
 After the tree the sign-off SDC is read again with ``::clock_tree_built``, so
 the port budgets move to the measured mean arrival, and setup and hold are

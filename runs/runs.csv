@@ -31,3 +31,4 @@ D2,8d15cbb,eco,0.342,0.00,0.079,,0,109074,1896803,4656.96x1164.24,D1 with feeds 
 R1,0905db8,eco,0.342,0.00,0.079,,0,109074,1896803,4656.96x1164.24,make signoff from a clean checkout of release 1.1 with the locked files beside it: 3 h 13 min; SIGNOFF PASS 30 checks (lock included) and every own check passes; D2 rebuilt exactly (views byte for byte); --release SIGNOFF PASS 31 checks
 D3,b477c7b,eco,0.208,0.00,0.059,,0,107861,1834992,4656.96x1164.24,T13 tree flags and deep gates grouped by own insertion; from P8's placement; clk mean 2.469 ns spread 0.402 ns; ring_clk 1.198/0.261 ns; clock power 33.13 mW (total 88.40); 1261 hold cells; sign-off failed only on rebuilt; strict antenna deck 8 markers at one buffer input (ratio 200.24)
 D4,be10aa2,eco,0.256,0.00,0.063,,0,107841,1836891,4656.96x1164.24,D3's tree with ring_clk's tree swapped to sg13g2_buf_16 after the builder and a first ECO antenna round that always repairs; from P8's placement; clk mean 2.449 ns spread 0.402 ns; ring_clk 1.179/0.213 ns; clock power 33.22 mW (total 88.49); 1249 hold cells; strict antenna deck 0 markers; sign-off failed on rebuilt (views of release 1.1) and on mutants (the bench's script was busy at start; --only mutants then passed)
+R2,bc319a5,eco,0.256,0.00,0.063,,0,107841,1836891,4656.96x1164.24,make signoff from a clean checkout of release 1.2: 2 h 27 min; every own check passes; its sign-off run SIGNOFF PASS 29 checks with lock not applicable (no locked folder beside the clone); make signoff-final again with it: SIGNOFF PASS 30 checks (lock included); D4 rebuilt exactly (databases by checksum and views byte for byte); --release SIGNOFF PASS 31 checks

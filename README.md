@@ -9,30 +9,33 @@ unwrapped phase), synthesises it, fits one complex amplitude per channel and
 subtracts it. Further bursts are blanked. Every sample leaves exactly 7,360
 cycles (two chirp intervals) after it arrived.
 
-**Status: release 1.1 is signed off at level `rim`.**
+**Status: release 1.2 is signed off at level `rim`.**
 
-- Release 1.1 is commit `0905db8`. Run R1, `make signoff` from a clean
-  checkout of it with the locked files beside it, gave SIGNOFF PASS (30
-  checks, lock included) and passed every check of the project's own in
-  3 h 13 min; the release run (`--release`) on the same database gave
-  SIGNOFF PASS, 31 checks, record included (`runs/r1.rst`, `runs/signoff_r1.txt`,
-  `runs/signoff_release_r1.txt`). R1 rebuilt run D2 exactly, views included.
-  To rebuild it: `git checkout 0905db8`, then `make signoff`.
-- Release 1.1 changes the flow only (`rtl/` and `tb/` as release 1.0 has
-  them): a designed clock structure (block plan, Clocks), a buffer beside each
-  clock pin, scan chains ordered by clock leaf and half the SRAM hold margin.
+- Release 1.2 is commit `bc319a5`. Run R2, `make signoff` from a clean
+  checkout of it, passed every check of the project's own in 2 h 27 min,
+  and its sign-off run gave SIGNOFF PASS with `lock` not applicable, since
+  the clone had no locked folder beside it; `make signoff-final` on the same
+  database with that folder in place then gave SIGNOFF PASS, 30 checks, lock
+  included, and the release run (`--release`) SIGNOFF PASS, 31 checks,
+  record included (`runs/r2.rst`, `runs/signoff_r2.txt`,
+  `runs/signoff_release_r2.txt`). R2 rebuilt run D4 exactly, views included.
+  To rebuild it: `git checkout bc319a5`, then `make signoff` with the locked
+  folder beside the checkout.
+- Release 1.2 changes the flow only (`rtl/`, `tb/` and constraints as
+  releases 1.0 and 1.1 have them): `ring_clk`'s tree at sg13g2_buf_16, leaf
+  buffers and no dummy loads on `clk`, deep clock gates grouped on feeds by
+  their own insertion, and a first antenna round that always repairs. Against
+  release 1.1 it cuts the clock network's power from 57.89 to 33.22 mW and
+  the `clk` spread from 0.484 to 0.402 ns, for 13 ps more mean insertion and
+  setup +0.256 ns against +0.342 ns.
+- Release 1.1 is commit `0905db8` (run R1, `runs/r1.rst`): a designed clock
+  structure (block plan, Clocks), a buffer beside each clock pin, scan
+  chains ordered by clock leaf and half the SRAM hold margin. To rebuild it:
+  `git checkout 0905db8`, then `make signoff`.
 - Release 1.0 is commit `bd6fbba` (run P9, `runs/p9.rst`). To rebuild it:
   `git checkout bd6fbba`, then `make signoff`.
-- Main is the candidate for a release 1.2, not yet signed off: its flow is
-  run D4's (`be10aa2`, the fourth attempt at the missed clock aims) and its
-  views are D4's; RTL, bench and constraints are release 1.1's. D4 cut the
-  clock network's power from 57.89 to 33.22 mW and the spread from 0.484 to
-  0.402 ns, and passed every sign-off check but rebuilt (release 1.1's views,
-  now replaced by D4's, with which `--only rebuilt` passes) and a mutants
-  bench that found its script busy (rerun alone: pass), and every own check
-  (`runs/d4.rst`). Release 1.2 needs `make signoff` from a clean checkout of
-  main and `--release`; neither has run. Release 1.1's views are at
-  `0905db8`.
+- Commits after `bc319a5` change records, documents and the extra-DRC
+  stand-in only.
 
 ![Layout of release 1.1 (run D2), 6_final.gds](doc/rim_layout_d2.png)
 
@@ -52,31 +55,33 @@ and feeds: `doc/rim_clock_d4.png`.
 Release 1.0 is run P8 at `bcb5ab7`, rebuilt exactly by P9 at `bd6fbba`
 (`runs/signoff_release.txt`, `runs/signoff_p9.txt`). Release 1.1 is run R1
 at `0905db8` (`runs/signoff_r1.txt`, `runs/signoff_release_r1.txt`), which
-rebuilt run D2 exactly.
+rebuilt run D2 exactly. Release 1.2 is run R2 at `bc319a5`
+(`runs/signoff_r2.txt`, `runs/signoff_release_r2.txt`), which rebuilt run
+D4 exactly.
 
-| Target (Statement of Work) | Limit | Release 1.0 | Release 1.1 (R1) | Source |
-|---|---|---|---|---|
-| Bursts removed per chirp, sustained | 1 per chirp | 10 of 10 (bench `workload`); 200 of 200 (`make long`) | same RTL | sign-off bench; `make long` |
-| Engine cycles per chirp | <= 3,680 | 3,421 (bench), 3,422 (200 chirps) | 3,421 | same |
-| Latency of every sample | exactly 7,360 cycles | min 7,360, max 7,360 | same | same |
-| Outputs against the reference model | bit for bit | 12 of 12 bench runs | 12 of 12 | sign-off bench |
-| Resets at the 120 ns minimum, across both handshakes and both release orders | model's outputs | pass; bad inputs fail (`make resets-selftest`) | pass | sign-off bench |
-| Line and branch coverage | >= 90% | 98.8% lines, 98.2% branches | same | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; survivors killed or proved unobservable | same | sign-off mutants |
-| Gate-level simulation, synthesised and final netlist | every run | 24 of 24 | 24 of 24 | sign-off gatesim |
-| Synthesised logic cells | <= 96,000 (1.5 x 64,000) | 85,940 | 85,940 | sign-off size |
-| Die area (frozen outline) | <= 5,510,348 um2 | 5,510,347 um2 | same | sign-off goals |
-| Core clock 115 MHz, slow corner, extracted | setup slack >= 0 | +0.167 ns (func); shift +3.525 ns | +0.342 ns (func); shift +2.970 ns | sign-off slack |
-| Hold, every mode and corner | >= 0 | +0.073 ns (fast); +0.248 ns at slow | +0.079 ns (fast); +0.278 ns at slow | sign-off slack |
-| Port budgets, port registers near the clock mean | 3.5 ns; 3% or 500 ps | met; within 0.168 ns at slow | met; within 0.220 ns at slow | sign-off clocks; `make measure` |
-| Static IR drop | <= 3% per rail | 0.089% (1.07 mV) | 0.096% (1.15 mV) | sign-off ir |
-| Power, workload | report | 106.76 mW, clock 50.85 | 113.39 mW, clock 57.89 | sign-off power |
-| DRC main rules, LVS, antennas, routing | clean | 0 markers, LVS 11 of 11, antennas pass, 0 router violations | the same | sign-off drc, lvs, antenna, routing |
+| Target (Statement of Work) | Limit | Release 1.0 | Release 1.1 (R1) | Release 1.2 (R2) | Source |
+|---|---|---|---|---|---|
+| Bursts removed per chirp, sustained | 1 per chirp | 10 of 10 (bench `workload`); 200 of 200 (`make long`) | same RTL | same RTL | sign-off bench; `make long` |
+| Engine cycles per chirp | <= 3,680 | 3,421 (bench), 3,422 (200 chirps) | 3,421 | 3,421 | same |
+| Latency of every sample | exactly 7,360 cycles | min 7,360, max 7,360 | same | same | same |
+| Outputs against the reference model | bit for bit | 12 of 12 bench runs | 12 of 12 | 12 of 12 | sign-off bench |
+| Resets at the 120 ns minimum, across both handshakes and both release orders | model's outputs | pass; bad inputs fail (`make resets-selftest`) | pass | pass | sign-off bench |
+| Line and branch coverage | >= 90% | 98.8% lines, 98.2% branches | same | same | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; survivors killed or proved unobservable | same | same | sign-off mutants |
+| Gate-level simulation, synthesised and final netlist | every run | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
+| Synthesised logic cells | <= 96,000 (1.5 x 64,000) | 85,940 | 85,940 | 85,940 | sign-off size |
+| Die area (frozen outline) | <= 5,510,348 um2 | 5,510,347 um2 | same | same | sign-off goals |
+| Core clock 115 MHz, slow corner, extracted | setup slack >= 0 | +0.167 ns (func); shift +3.525 ns | +0.342 ns (func); shift +2.970 ns | +0.256 ns (func); shift +3.008 ns | sign-off slack |
+| Hold, every mode and corner | >= 0 | +0.073 ns (fast); +0.248 ns at slow | +0.079 ns (fast); +0.278 ns at slow | +0.063 ns (fast); +0.248 ns at slow | sign-off slack |
+| Port budgets, port registers near the clock mean | 3.5 ns; 3% or 500 ps | met; within 0.168 ns at slow | met; within 0.220 ns at slow | met; within 0.235 ns at slow | sign-off clocks; `make measure` |
+| Static IR drop | <= 3% per rail | 0.089% (1.07 mV) | 0.096% (1.15 mV) | 0.092% (1.11 mV) | sign-off ir |
+| Power, workload | report | 106.76 mW, clock 50.85 | 113.39 mW, clock 57.89 | 88.49 mW, clock 33.22 | sign-off power |
+| DRC main rules, LVS, antennas, routing | clean | 0 markers, LVS 11 of 11, antennas pass, 0 router violations | the same | the same | sign-off drc, lvs, antenna, routing |
 
 The clock structure's own aims (issue for release 1.1, block plan, Clocks),
 at slow in func with sign-off's extraction of the final layout:
 
-| Aim | Release 1.0 | D1 | D2 = release 1.1 (R1) | D3 | D4 = main | Met in release 1.1 | Met in D4 |
+| Aim | Release 1.0 | D1 | D2 = release 1.1 (R1) | D3 | D4 = release 1.2 (R2) | Met in release 1.1 | Met in release 1.2 |
 |---|---|---|---|---|---|---|---|
 | `clk` mean insertion <= 2.4 ns | 2.997 | 2.319 | 2.436 | 2.469 | 2.449 | no, by 36 ps | no, by 49 ps |
 | `clk` spread <= 0.40 ns | 0.680 | 0.745 | 0.484 | 0.402 | 0.402 | no | no, by 2 ps |
@@ -89,10 +94,9 @@ at slow in func with sign-off's extraction of the final layout:
 | Hold delay cells <= 2,600 (`make hold-cells`) | 3,774 | 1,701 | 1,256 | 1,261 | 1,249 | yes | yes |
 | Setup at slow >= +0.167 ns, hold met | +0.167 | +0.229 | +0.342 | +0.208 | +0.256 | yes | yes |
 
-Four routed attempts were made (D1 to D4); the aims that release 1.1 and
-D4 miss, their best figures and causes are in the open items below. D4's
-figures are from sign-off and `make measure` on its own database, not from
-a clean-checkout run.
+Four routed attempts were made (D1 to D4); the aims that releases 1.1 and
+1.2 miss, their best figures and causes are in the open items below. R2
+rebuilt D4's figures from a clean checkout.
 
 ## Runs
 
@@ -117,28 +121,29 @@ a clean-checkout run.
 | Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), then the kit's deck in deep mode (`make drc-extra-deep`) | none ended: stopped after 3 h 19 min, 1 h 21 min and 3 h 54 min; 0 markers in the seven parts that ended | `runs/r1.rst` |
 | T15 | clock-tree stage at `be10aa2` | a second tree-builder call for `ring_clk` fails in one session; its 70 buffers swapped to sg13g2_buf_16 instead | `runs/t_clock.rst` |
 | D4 | `make signoff` at `be10aa2` from P8's placement: D3 with `ring_clk` at sg13g2_buf_16, first antenna round always | 2 h 20 min from the tree; all but rebuilt and a busy-script mutants start pass (mutants alone: pass); clock 33.22 mW; spread 0.402 ns; strict antenna 0 markers; views committed | `runs/d4.rst` |
+| R2 | `make signoff` from a clean checkout at `bc319a5` (release 1.2) | 2 h 27 min; every own check passes; SIGNOFF PASS 29 checks, lock not applicable (no locked folder beside the clone); `make signoff-final` with it: SIGNOFF PASS, 30 checks; D4 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r2.rst` |
 
 `runs/runs.csv` has the figures of every stage of every run.
 
 ## Checks of the project's own
 
-Each was run inside `make signoff` of run P9 (release 1.0) and of run R1
-(release 1.1), on the final database, except where the table says
-otherwise. R1's results equal D2's.
+Each was run inside `make signoff` of runs P9 (release 1.0), R1 (release
+1.1) and R2 (release 1.2), on the final database, except where the table
+says otherwise. R1's results equal D2's, R2's equal D4's.
 
-| Check | Command | Release 1.0 (P9) | Release 1.1 (R1) |
-|---|---|---|---|
-| Hand-off views against flat timing, tolerance 0.060 ns | `make views-check` | pass: 0.032 ns | pass: 0.037 ns (`res_dat[88]` setup, slow) |
-| Scan chain flush, 8 chains in shift mode | `make scan-flush` | pass: 0 mismatches | pass: chains 0-6 of 1,886 flops, chain 7 of 630, 0 mismatches |
-| Four-state reset check | `make xcheck` | pass | pass: no X or Z over 29,247 core cycles (RTL) |
-| Strict antenna deck (a diode counts only once joined) | `make antenna-strict` | pass: 0 markers | pass: 0 markers (D1: 10 markers at one clock gate) |
-| Layout measurements | `make measure` | `runs/measure_p8.txt` | `runs/measure_d2.txt` |
-| Clock network census | `make clock-census` | 4,217 cells, 460,694 um (run on P8 by hand) | 5,172 cells, 419,199 um, as `runs/clock_census_d2.txt` |
-| Hold delay cells by load | `make hold-cells` | `runs/hold_cells_p8.txt` | 1,256 cells, as `runs/hold_cells_d2.txt` |
-| Floorplan, pins and scan on the placed database | `make floorplan-check` (CI) | 47 of 47 | placement unchanged |
-| Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL |
-| Kit's extra DRC rules, kit's deep mode | `make drc-extra-deep` | not run | not ended after 3 h 54 min on release 1.1's GDS, stopped |
-| Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL |
+| Check | Command | Release 1.0 (P9) | Release 1.1 (R1) | Release 1.2 (R2) |
+|---|---|---|---|---|
+| Hand-off views against flat timing, tolerance 0.060 ns | `make views-check` | pass: 0.032 ns | pass: 0.037 ns (`res_dat[88]` setup, slow) | pass: 0.035 ns (`res_dat[88]` setup, slow) |
+| Scan chain flush, 8 chains in shift mode | `make scan-flush` | pass: 0 mismatches | pass: chains 0-6 of 1,886 flops, chain 7 of 630, 0 mismatches | pass: 0 mismatches, all 8 chains |
+| Four-state reset check | `make xcheck` | pass | pass: no X or Z over 29,247 core cycles (RTL) | pass |
+| Strict antenna deck (a diode counts only once joined) | `make antenna-strict` | pass: 0 markers | pass: 0 markers (D1: 10 markers at one clock gate) | pass: 0 markers |
+| Layout measurements | `make measure` | `runs/measure_p8.txt` | `runs/measure_d2.txt` | `runs/measure_d4.txt` (R2 equal) |
+| Clock network census | `make clock-census` | 4,217 cells, 460,694 um (run on P8 by hand) | 5,172 cells, 419,199 um, as `runs/clock_census_d2.txt` | 4,005 cells, 415,475 um, as `runs/clock_census_d4.txt` |
+| Hold delay cells by load | `make hold-cells` | `runs/hold_cells_p8.txt` | 1,256 cells, as `runs/hold_cells_d2.txt` | 1,249 cells, as `runs/hold_cells_d4.txt` |
+| Floorplan, pins and scan on the placed database | `make floorplan-check` (CI) | 47 of 47 | placement unchanged | placement unchanged |
+| Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL | same RTL |
+| Kit's extra DRC rules, kit's deep mode | `make drc-extra-deep` | not run | not ended after 3 h 54 min on release 1.1's GDS, stopped | not run |
+| Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL | same RTL |
 
 The census and hold-cell targets joined `make signoff`'s own checks after
 D2 started: on D2 they were run by hand on its final database, and in R1
@@ -166,14 +171,20 @@ Closed:
   extraction, antenna round with gate upsizing, data-port buffers at their pins.
 - `make signoff` from a clean checkout runs every step and check in one
   command and gives SIGNOFF PASS with every own check passing: 3 h 14 min for
-  P9 at release 1.0, 3 h 13 min for R1 at release 1.1. P7 rebuilt P6f, P9
-  rebuilt P8 and R1 rebuilt D2 exactly.
+  P9 at release 1.0, 3 h 13 min for R1 at release 1.1, 2 h 27 min for R2 at
+  release 1.2 (R1 ran beside another run). P7 rebuilt P6f, P9 rebuilt P8, R1
+  rebuilt D2 and R2 rebuilt D4 exactly.
 - Release 1.1 (`0905db8`): SIGNOFF PASS from a clean checkout (R1), every own
   check passing, views recommitted and held by rebuilt, `--release` SIGNOFF
-  PASS with the record written (`runs/signoff.csv`).
+  PASS with the record written.
+- Release 1.2 (`bc319a5`): every own check passing from a clean checkout
+  (R2), SIGNOFF PASS with the lock compared on R2's database, views held by
+  rebuilt, `--release` SIGNOFF PASS with the record written
+  (`runs/signoff.csv`). Clock network 33.22 mW against release 1.0's
+  50.85.
 - Hand-off views (`make views`): LEF and Liberty at slow and fast committed in
-  `views/`, from D4 on main (release 1.1's, from D2, are at `0905db8`, release
-  1.0's at `bd6fbba`), and held to the rebuilt ones by sign-off; hand-off SDC per mode and corner, netlist, SPEF
+  `views/`, release 1.2's from D4, rebuilt by R2 (release 1.1's, from D2, are
+  at `0905db8`, release 1.0's at `bd6fbba`), and held to the rebuilt ones by sign-off; hand-off SDC per mode and corner, netlist, SPEF
   and GDS are built. The views check passes.
 - Release 1.1's clock structure: trunk, taps, feeds and pads found by query
   (`flow/clock_trunk.tcl`, `flow/clock_gates.tcl`, `flow/clock_balance.tcl`),
@@ -186,23 +197,21 @@ Closed:
 
 Open:
 - Release 1.1 misses three clock aims after three routed attempts (D1, D2,
-  D3); a fourth (D4, main) meets the power aim and misses two
-  (`runs/d1.rst` to `runs/d4.rst`):
-  - mean insertion: 2.436 ns in release 1.1 and 2.449 ns in D4, against
+  D3); release 1.2, the fourth (D4, rebuilt by R2), meets the power aim and
+  misses two (`runs/d1.rst` to `runs/d4.rst`):
+  - mean insertion: 2.436 ns in release 1.1 and 2.449 ns in release 1.2, against
     2.4 ns. Best: 2.319 ns in D1, whose gated branches were then 0.35 ns
     late. The pads that balance the taps only add delay, so the mean follows
     the latest tap (`clk_tap_2_1`, 1,207 registers), and D4's sg13g2_buf_4
     leaf buffers are slower than sg13g2_buf_16.
-  - spread: 0.484 ns in release 1.1, 0.402 ns in D3 and D4, against 0.40 ns,
+  - spread: 0.484 ns in release 1.1, 0.402 ns in D3 and release 1.2, against 0.40 ns,
     with deep gates grouped on feeds by their own insertion.
   - clock network power: 57.89 mW in release 1.1 (the tree builder's 1,227
-    dummy loads and sg13g2_buf_16 everywhere) against 50.85 mW; D4 meets it
+    dummy loads and sg13g2_buf_16 everywhere) against 50.85 mW; release 1.2
+    meets it
     at 33.22 mW, without dummy loads and with sg13g2_buf_4 leaves on `clk`.
-  - `ring_clk`'s mean is 11 ps (release 1.1) and 15 ps (D4) later than
+  - `ring_clk`'s mean is 11 ps (release 1.1) and 15 ps (release 1.2) later than
     release 1.0's, the pin buffer's delay; its spread is better in both.
-
-  D4 is a release candidate only once a clean checkout of main passes
-  `make signoff` and `--release`.
 - The strict antenna deck passed on D2 = release 1.1 and on D4 (0 markers)
   but found 10 markers on D1 at one clock gate's CLK input
   (`u_east/u_det1/u_win_cg`), which the flow had moved up its tap's tree onto
