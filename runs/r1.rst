@@ -155,3 +155,47 @@ are unchecked. The self-test of ``make drc-extra-deep`` (a 0.50 um NWell)
 gives one NW.a marker and DRC FAIL in 4 s. A next attempt would run the deck
 on windows of the die under a terminal, to which KLayout's Ruby writes each
 rule's line as it ends, to find the rules that take the time.
+
+Third attempt: the slow steps, and tiled mode
+---------------------------------------------
+
+On 2026-12-26 (UTC), beside run R2, sign-off's two parts that never ended
+were run again from their command lines of the second attempt, each from a
+scratch copy with one line added, ``verbose(true)``, so that KLayout logs
+every operation with its time and memory, and under a terminal, so that
+each rule's line comes as the rule ends.
+
+- extra0 holds the deck's front-end rules that the main parts leave out:
+  wells, Activ, gate, pSD, salicide, contact, the npn, resistor and MOS
+  device rules, pad, seal ring, MIM and LBE, 181 rules. Its derived layers
+  took 10 min (5.3 GB), the first sixteen rules (NW.a to NBLB.d) ended at
+  once with 0 markers, and Act.c (Activ drain/source extension 0.23 um, an
+  enclosure of GatPoly by Activ with the projection metric) was still
+  running on one core after 39 min, from 04:32 to 05:11, when it was
+  stopped.
+- extra4 (LU.c, LU.c1) spent its time in one interacting step, N+Activ
+  against the abutted substrate ties, which was still running after 17 min
+  when it was stopped.
+- The same extra4 part with ``tiles(300.um)`` and ``tile_borders(30.um)``
+  added, on 4 threads, ended in 16 min (04:46 to 05:02) with 0 markers on
+  LU.c and LU.c1; that step took 8 min there (31 min of processor time).
+  With 100 um tiles on 2 threads it took 6 min 44 s.
+
+A likely cause, not shown: in the standard-cell rows the tie and Activ
+shapes of abutting cells merge into row-long polygons, which a flat step
+takes whole for every small shape that touches them, while tiles cut them
+into pieces.
+
+``make drc-extra-tiled`` (``flow/drc_extra_kit.sh`` in mode tiled) runs the
+kit's whole extra-rule deck, its rules unchanged, with the run mode followed
+by ``tiles(100.um)`` and ``tile_borders(30.um)``, on 8 threads. The borders
+exceed the deck's longest rule distance (LU.a, 20 um) apart from the pad and
+LBE rules (25 to 50 um, and a 150 um sizing of Passiv), whose layers the
+block does not have. A shape that lies on a tile edge is reported once for
+each tile: its self-test, eleven NWells 0.50 um wide every 25 um, gives 14
+NW.a markers at the 11 places (deep mode: 11), and the test wants markers
+at all 11 places.
+
+Beside R2 from 05:12, the tiled run was still deriving layers after 40 min,
+at 24 GB, and was stopped at 05:53 to keep memory for R2's last step. It
+was started again alone at 07:21.

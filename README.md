@@ -37,18 +37,19 @@ cycles (two chirp intervals) after it arrived.
 - Commits after `bc319a5` change records, documents and the extra-DRC
   stand-in only.
 
-![Layout of release 1.1 (run D2), 6_final.gds](doc/rim_layout_d2.png)
+![Layout of release 1.2 (run R2), 6_final.gds](doc/rim_layout_r2.png)
 
-Release 1.1's GDS (run D2, which R1 rebuilt), 4,672.32 x 1,179.36 um, eight SRAMs along the long edges
-(`flow/layout_picture.py`, platform layer colours). Release 1.0's is
-`doc/rim_layout.png`.
+Release 1.2's GDS (run R2), 4,672.32 x 1,179.36 um, eight SRAMs along the
+long edges (`flow/layout_picture.py`, platform layer colours). Release 1.1's
+is `doc/rim_layout_d2.png`, release 1.0's `doc/rim_layout.png`.
 
-![Clock network of release 1.1 (run D2)](doc/rim_clock.png)
+![Clock network of release 1.2 (run D4, rebuilt by R2)](doc/rim_clock_d4.png)
 
-Release 1.1's `clk` network (`make clock-picture`): registers coloured by their
-tap, black behind a clock gate on a feed, grey for `ring_clk`, the trunk
-in red from driver to load, macros hatched. Run D4's, on main, has the same trunk, taps
-and feeds: `doc/rim_clock_d4.png`.
+Release 1.2's `clk` network (`make clock-picture` on run D4, which R2
+rebuilt): registers coloured by their tap, black behind a clock gate on a
+feed, grey for `ring_clk`, the trunk in red from driver to load, macros
+hatched. Release 1.1's has the same trunk, taps and feeds:
+`doc/rim_clock.png`.
 
 ## Targets and results
 
@@ -257,14 +258,17 @@ bench vectors are reproduced by the model, then side by side (`make -j4 ci`)
 the sign-off groups lock, design and bench, coverage and mutants, the
 two-lane test, the four-state check and the survivors check, and the flow through global
 placement with the floorplan and scan check, the early sign-off check and
-the scan flush on the placed netlist (22 minutes on this machine, in a run on a clean clone of `32e6bac`).
+the scan flush on the placed netlist, and the self-tests of both extra-DRC
+stand-ins (19 minutes on this machine, in a run on a clean clone of
+`3dec5b4` beside a KLayout run on 8 threads).
 
 The whole sign-off from a clean checkout is `make signoff`. Other targets:
 `make vectors bench lanes2 xcheck resets-selftest survivors long clockgate`, `make
 synth floorplan place cts route final`, `make eco`, `make eco-antenna`, `make
 paths`, `make measure`, `make scan-flush`, `make antenna-strict`, `make
 views`, `make views-check`, `make hold-cells`, `make clock-census`, `make
-clock-picture`, `make drc-extra`, `make drc-extra-deep`, `make scan-order-study`.
+clock-picture`, `make drc-extra`, `make drc-extra-deep`, `make drc-extra-tiled`, `make
+scan-order-study`.
 
 ## Tools
 
