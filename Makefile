@@ -127,7 +127,7 @@ ci-sim: model-test vectors-check
 ci-flow: place
 	$(MAKE) floorplan-check early
 	$(MAKE) scan-flush SCAN_ODB=$(FLOW_PLACED_ODB)
-	$(MAKE) drc-extra-deep-selftest drc-extra-tiled-selftest
+	$(MAKE) drc-extra-deep-selftest drc-extra-tiled-selftest drc-extra-windows-selftest
 
 include flow/flow.mk
 
@@ -148,13 +148,14 @@ drc-extra:
 	echo "machine memory in use at most: $$(sort -n build/drc_extra.mem | tail -n 1) MB"; exit $$status
 
 # The kit's extra-rule deck on the final GDS on 8 threads: as the kit runs it
-# (deep mode), and in KLayout's tiled mode
-.PHONY: drc-extra-deep drc-extra-tiled drc-extra-deep-selftest drc-extra-tiled-selftest
-drc-extra-deep drc-extra-tiled: drc-extra-%:
+# (deep mode), in KLayout's tiled mode, and flat on windows of the die
+.PHONY: drc-extra-deep drc-extra-tiled drc-extra-windows
+.PHONY: drc-extra-deep-selftest drc-extra-tiled-selftest drc-extra-windows-selftest
+drc-extra-deep drc-extra-tiled drc-extra-windows: drc-extra-%:
 	bash flow/drc_extra_kit.sh $(FINAL_RESULTS)/6_final.gds build/drc_extra_$* $*
 
 # the same on a GDS with one NWell under its minimum width, which must fail
-drc-extra-deep-selftest drc-extra-tiled-selftest: drc-extra-%-selftest:
+drc-extra-deep-selftest drc-extra-tiled-selftest drc-extra-windows-selftest: drc-extra-%-selftest:
 	bash tests/drc_extra/selftest.sh $*
 
 # STRICT ANTENNA CHECK

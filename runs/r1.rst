@@ -105,8 +105,8 @@ wells                                       min
 extra1, 2, 3    latch-up (LU), one each     17, 21, 20    0
                                             min
 extra5          slots, fill-layer rules     10 min        0
-extra0          seal ring, pad, device      not ended     -
-                and resistor rules
+extra0          front-end rules beyond      not ended     -
+                the main parts' (181)
 extra4          latch-up (LU), two rules    not ended     -
 ==============  ==========================  ============  ========
 
@@ -150,8 +150,8 @@ the end, so which rules had run is unknown.
 So the extra rules have ended on this die in neither mode: sign-off's flat
 parts extra0 and extra4 (3 h 19 min and 1 h 21 min) and the kit's deep
 run (3 h 54 min). The seven parts that ended found 0 markers; the rules of
-extra0 (seal ring, pad, device and resistor rules) and extra4 (LU.c, LU.c1)
-are unchecked. The self-test of ``make drc-extra-deep`` (a 0.50 um NWell)
+extra0 (181 front-end rules, Third attempt below) and extra4 (LU.c, LU.c1)
+are unchecked. The self-test of ``make drc-extra-deep`` at ``32e6bac`` (a 0.50 um NWell)
 gives one NW.a marker and DRC FAIL in 4 s. A next attempt would run the deck
 on windows of the die under a terminal, to which KLayout's Ruby writes each
 rule's line as it ends, to find the rules that take the time.

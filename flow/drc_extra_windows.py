@@ -1,0 +1,109 @@
+"""Windows of a GDS for the kit's extra-rule deck, and the markers of their cores.
+
+  $PYTHON_EXE flow/drc_extra_windows.py cut GDS TOP OUT_DIR WINDOW_UM MARGIN_UM
+  $PYTHON_EXE flow/drc_extra_windows.py count OUT_DIR
+
+cut removes the SRAM macros (RM_IHPSG13_*, black boxes as in sign-off's drc)
+and writes one GDS for each window of the die, grown by the margin, with its
+core in windows.tsv. count keeps each marker whose box centre lies in its
+window's core, so that a marker in two windows counts once.
+"""
+import collections
+import re
+import sys
+import xml.etree.ElementTree as ET
+
+import klayout.db as db
+
+MACRO = re.compile(r"^RM_IHPSG13_(1P|2P)_\d+x\d+_c2_bm_bist$")
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+
+
+def cut(gds, top_name, out, window, margin):
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(top_name)
+    if top is None:
+        raise SystemExit(f"windows: no cell {top_name} in {gds}")
+    macros = [c.cell_index() for c in layout.each_cell() if MACRO.match(c.name)]
+    for ci in macros:
+        layout.prune_cell(ci, -1)
+    dbu = layout.dbu
+    box = top.bbox()
+    step = round(window / dbu)
+    grow = round(margin / dbu)
+    nx = -(-box.width() // step)
+    ny = -(-box.height() // step)
+    rows = []
+    for j in range(ny):
+        for i in range(nx):
+            core = db.Box(box.left + i * step, box.bottom + j * step,
+                          min(box.left + (i + 1) * step, box.right),
+                          min(box.bottom + (j + 1) * step, box.top))
+            ci = layout.clip(top.cell_index(), core.enlarged(grow, grow))
+            name = f"w{j}_{i}"
+            layout.cell(ci).name = name
+            opt = db.SaveLayoutOptions()
+            opt.select_cell(ci)
+            layout.write(f"{out}/{name}.gds", opt)
+            layout.prune_cell(ci, -1)
+            rows.append((name, core.left * dbu, core.bottom * dbu, core.right * dbu, core.top * dbu))
+    with open(f"{out}/windows.tsv", "w") as f:
+        for row in rows:
+            f.write("%s\t%.3f\t%.3f\t%.3f\t%.3f\n" % row)
+    print(f"windows: {len(rows)} windows of {window} um with {margin} um margins, "
+          f"{len(macros)} macro cells removed")
+
+
+def count(out):
+    counts = collections.Counter()
+    places = set()
+    failed = []
+    with open(f"{out}/windows.tsv") as f:
+        windows = [line.split("\t") for line in f.read().splitlines()]
+    for name, x0, y0, x1, y1 in windows:
+        x0, y0, x1, y1 = map(float, (x0, y0, x1, y1))
+        try:
+            text = open(f"{out}/{name}.out").read()
+            root = ET.parse(f"{out}/{name}.lyrdb").getroot()
+        except (OSError, ET.ParseError) as err:
+            failed.append(f"{name}: {err}")
+            continue
+        if not re.search(r"^Number of DRC errors for maximum rule set: \d+$", text, re.M):
+            failed.append(f"{name}: no deck total, the run did not end")
+            continue
+        items = root.find("items")
+        if items is None:
+            failed.append(f"{name}: report has no items section")
+            continue
+        for item in items.findall("item"):
+            rule = (item.findtext("category") or "?").strip("'")
+            values = " ".join(v.text or "" for v in item.iter("value"))
+            nums = [float(n) for n in NUMBER.findall(values.split(":", 1)[-1])]
+            if len(nums) < 2:
+                failed.append(f"{name}: marker of {rule} without coordinates: {values[:80]}")
+                continue
+            xs, ys = nums[0::2], nums[1::2]
+            cx, cy = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+            if x0 <= cx < x1 and y0 <= cy < y1:
+                counts[rule] += 1
+                places.add((rule, round(cx, 3), round(cy, 3)))
+    for rule, n in sorted(counts.items()):
+        print(f"rule {rule}: {n} markers")
+    for line in failed:
+        print(f"windows: {line}")
+    total = sum(counts.values())
+    print(f"windows: {len(windows)} windows, {len(windows) - len(failed)} ended, "
+          f"{total} markers at {len(places)} places")
+    ok = not failed and total == 0
+    print("DRC PASS" if ok else "DRC FAIL")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    if sys.argv[1] == "cut":
+        cut(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]), float(sys.argv[6]))
+    elif sys.argv[1] == "count":
+        sys.exit(count(sys.argv[2]))
+    else:
+        raise SystemExit("windows: cut or count")

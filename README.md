@@ -119,7 +119,7 @@ rebuilt D4's figures from a clean checkout.
 | T14 | clock-tree stage at `b477c7b` | deep gates grouped by own insertion on 11 feeds; clock power 49.5 mW at the tree | `runs/t_clock.rst` |
 | D3 | `make signoff` at `b477c7b` from P8's placement: leaf buffers, no dummy loads, feeds by own insertion | every sign-off check passes but rebuilt; mean 2.469 ns, spread 0.402 ns; clock 33.13 mW, total 88.40 mW; `ring_clk` 1.198, 0.261 ns; strict antenna deck 8 markers at one buffer input | `runs/d3.rst` |
 | R1 | `make signoff` from a clean checkout at `0905db8` (release 1.1) | 3 h 13 min; SIGNOFF PASS, 30 checks, every own check passes; D2 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r1.rst` |
-| Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), then the kit's deck in deep mode (`make drc-extra-deep`) | none ended: stopped after 3 h 19 min, 1 h 21 min and 3 h 54 min; 0 markers in the seven parts that ended | `runs/r1.rst` |
+| Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), the kit's deck in deep mode (`make drc-extra-deep`), sign-off's two unfinished parts with every operation logged, the kit's deck in tiled mode (`make drc-extra-tiled`) | none ended: stopped after 3 h 19 min, 1 h 21 min, 3 h 54 min and TILED_TIME; 0 markers in the seven parts that ended, and in LU.c and LU.c1 with tiles | `runs/r1.rst` |
 | T15 | clock-tree stage at `be10aa2` | a second tree-builder call for `ring_clk` fails in one session; its 70 buffers swapped to sg13g2_buf_16 instead | `runs/t_clock.rst` |
 | D4 | `make signoff` at `be10aa2` from P8's placement: D3 with `ring_clk` at sg13g2_buf_16, first antenna round always | 2 h 20 min from the tree; all but rebuilt and a busy-script mutants start pass (mutants alone: pass); clock 33.22 mW; spread 0.402 ns; strict antenna 0 markers; views committed | `runs/d4.rst` |
 | R2 | `make signoff` from a clean checkout at `bc319a5` (release 1.2) | 2 h 27 min; every own check passes; SIGNOFF PASS 29 checks, lock not applicable (no locked folder beside the clone); `make signoff-final` with it: SIGNOFF PASS, 30 checks; D4 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r2.rst` |
@@ -144,6 +144,7 @@ says otherwise. R1's results equal D2's, R2's equal D4's.
 | Floorplan, pins and scan on the placed database | `make floorplan-check` (CI) | 47 of 47 | placement unchanged | placement unchanged |
 | Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL | same RTL |
 | Kit's extra DRC rules, kit's deep mode | `make drc-extra-deep` | not run | not ended after 3 h 54 min on release 1.1's GDS, stopped | not run |
+| Kit's extra DRC rules, tiled mode | `make drc-extra-tiled` | not run | TILED_ROW | not run |
 | Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL | same RTL |
 
 The census and hold-cell targets joined `make signoff`'s own checks after
@@ -154,8 +155,10 @@ Each check has been seen to fail on a bad input: `make views-check-selftest`,
 `scan-flush-selftest`, `resets-selftest`, `survivors-selftest`,
 `long-selftest`, the floorplan check on P6's placement, the antenna deck
 on P6's GDS (12 markers), `make clock-census` on a placed database (79
-unrouted clock nets), `make clockgate` with a group row removed and `make
-drc-extra-deep-selftest` (a 0.50 um NWell: one NW.a marker, DRC FAIL).
+unrouted clock nets), `make clockgate` with a group row removed, and `make
+drc-extra-deep-selftest` and `drc-extra-tiled-selftest` (eleven NWells
+0.50 um wide every 25 um, some on tile edges: NW.a markers at all 11
+places, DRC FAIL; both in CI).
 
 ## Closed and open
 
@@ -221,18 +224,24 @@ Open:
   the limit whatever OpenROAD's check says, added no diode, so it is not
   shown to cure such a net; no diode is put beside moved clock gates.
 - The kit's extra DRC rules are left out of `signoff/rim.toml`
-  (`decks.extra_rules = false`) and have never ended on this die.
-  `make drc-extra` runs sign-off's drc check with a copy that differs only
-  there. Alone on the machine on release 1.1's GDS it was stopped twice,
-  after 3 h 19 min and after 1 h 21 min, with two of its nine deck parts
-  (extra0: seal ring, pad, device and resistor rules; extra4: LU.c and
-  LU.c1) still running flat on one core each at an unchanged resident size;
-  the seven parts that ended found 0 markers, and memory in use peaked at
-  22.3 GB. `make drc-extra-deep` runs the kit's deck unchanged in the kit's
-  own deep mode on 8 threads: on the same GDS it had not ended after
-  3 h 54 min, one worker busy in one check, and was stopped. The rules of
-  extra0 and extra4 are unchecked (`runs/r1.rst`, Extra DRC rules). Density
-  rules are not run (no fill).
+  (`decks.extra_rules = false`) and have never ended on this die, in any of
+  three ways (`runs/r1.rst`, Extra DRC rules), all on release 1.1's GDS:
+  - `make drc-extra`, sign-off's drc check with a copy that differs only
+    there, alone on the machine: stopped twice, after 3 h 19 min and
+    1 h 21 min. Seven of its nine deck parts ended with 0 markers; extra0
+    (181 front-end rules) and extra4 (LU.c, LU.c1) ran on, flat on one core
+    each. With every operation logged, extra0 held for 39 min in Act.c and
+    extra4 in one interacting step of LU.c1; with tiles, extra4 ended in
+    16 min with 0 markers.
+  - `make drc-extra-deep`, the kit's deck unchanged in the kit's deep mode
+    on 8 threads: stopped after 3 h 54 min, one worker busy in one check.
+  - `make drc-extra-tiled`, the kit's deck with its rules unchanged in
+    KLayout's tiled mode (100 um tiles, 30 um borders, 8 threads), alone:
+    TILED_RESULT
+  The rules of extra0 and extra4 are unchecked, and so is release 1.2's
+  GDS. A next attempt would cut the GDS into windows with 30 um of overlap,
+  run the deck flat on each, eight at a time, and keep the markers of each
+  window's core. Density rules are not run (no fill).
 - Design review C-5 (scan hops across tap seams) and C-7 (no single row of
   taps) are left as they are.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
