@@ -3,10 +3,11 @@
   $PYTHON_EXE flow/drc_extra_windows.py cut GDS TOP OUT_DIR WINDOW_UM MARGIN_UM
   $PYTHON_EXE flow/drc_extra_windows.py count OUT_DIR
 
-cut removes the SRAM macros (RM_IHPSG13_*, black boxes as in sign-off's drc)
-and writes one GDS for each window of the die, grown by the margin, with its
-core in windows.tsv. count keeps each marker whose box centre lies in its
-window's core, so that a marker in two windows counts once.
+cut removes the SRAM macros (RM_IHPSG13_*, black boxes as in sign-off's drc),
+writes their outlines to macros.tsv and one GDS for each window of the die,
+grown by the margin, with its core in windows.tsv. count keeps each marker
+whose box centre lies in its window's core, so that a marker in two windows
+counts once, and says how many touch a removed macro's outline.
 """
 import collections
 import re
@@ -26,6 +27,11 @@ def cut(gds, top_name, out, window, margin):
     if top is None:
         raise SystemExit(f"windows: no cell {top_name} in {gds}")
     macros = [c.cell_index() for c in layout.each_cell() if MACRO.match(c.name)]
+    with open(f"{out}/macros.tsv", "w") as f:
+        for inst in top.each_inst():
+            if inst.cell_index in macros:
+                b = inst.dbbox()
+                f.write("%s\t%.3f\t%.3f\t%.3f\t%.3f\n" % (inst.cell.name, b.left, b.bottom, b.right, b.top))
     for ci in macros:
         layout.prune_cell(ci, -1)
     dbu = layout.dbu
@@ -61,6 +67,9 @@ def count(out):
     failed = []
     with open(f"{out}/windows.tsv") as f:
         windows = [line.split("\t") for line in f.read().splitlines()]
+    with open(f"{out}/macros.tsv") as f:
+        outlines = [tuple(map(float, line.split("\t")[1:])) for line in f.read().splitlines()]
+    at_macro = 0
     for name, x0, y0, x1, y1 in windows:
         x0, y0, x1, y1 = map(float, (x0, y0, x1, y1))
         try:
@@ -88,13 +97,17 @@ def count(out):
             if x0 <= cx < x1 and y0 <= cy < y1:
                 counts[rule] += 1
                 places.add((rule, round(cx, 3), round(cy, 3)))
+                if any(min(xs) <= mx1 + 0.01 and max(xs) >= mx0 - 0.01 and
+                       min(ys) <= my1 + 0.01 and max(ys) >= my0 - 0.01
+                       for mx0, my0, mx1, my1 in outlines):
+                    at_macro += 1
     for rule, n in sorted(counts.items()):
         print(f"rule {rule}: {n} markers")
     for line in failed:
         print(f"windows: {line}")
     total = sum(counts.values())
     print(f"windows: {len(windows)} windows, {len(windows) - len(failed)} ended, "
-          f"{total} markers at {len(places)} places")
+          f"{total} markers at {len(places)} places, {at_macro} of them touching a removed macro's outline")
     ok = not failed and total == 0
     print("DRC PASS" if ok else "DRC FAIL")
     return 0 if ok else 1

@@ -197,5 +197,34 @@ NW.a markers at the 11 places (deep mode: 11), and the test wants markers
 at all 11 places.
 
 Beside R2 from 05:12, the tiled run was still deriving layers after 40 min,
-at 24 GB, and was stopped at 05:53 to keep memory for R2's last step. It
-was started again alone at 07:21.
+at 24 GB, and was stopped at 05:53 to keep memory for R2's last step. Alone
+from 07:21 it derived its layers and ran the first rules (43 outputs);
+from 08:17 or earlier it ran on one core, and a stack sample at 08:38 found
+it in a flat Region check (``AsIfFlatRegion::run_check``, polygon against
+polygon) called from the deck's own Ruby helper for separations at
+intersecting edges, which works on the layers' flat data outside the tiles;
+by the count of outputs this was a pSD separation rule (pSD.d or pSD.d1). It
+was stopped at 08:39, after 1 h 18 min, with the machine's memory in use at
+most 27.9 GB (the process 25.8 GB). The deck writes its rule lines and
+report only at the end, so no marker is known.
+
+Windows
+-------
+
+``make drc-extra-windows`` (``flow/drc_extra_kit.sh`` in mode windows, with
+``flow/drc_extra_windows.py``) removes the SRAM macros, as sign-off's drc
+check treats them as black boxes, cuts the die into 300 um windows grown by
+30 um margins (64 windows), and runs the kit's deck unchanged, flat on one
+thread, on each, eight at a time. A marker counts in the window whose core
+holds its centre, so one in two windows counts once; a window whose run
+does not print the deck's total fails the check. Rules that reach farther
+than the margin (pad and LBE rules) are not served, and the block has none
+of their layers.
+
+The first run, from 08:40, ended in 73 s with 134,778 Metal2, Metal3 and
+Metal4 minimum-area markers. A marker's shapes against the full GDS showed
+the cause: the cutting script deleted each window's cell with its child
+cells, which the next windows share, so vias and cells were missing. With
+that fixed, the self-test, which now places one NWell cell eleven times,
+fails on the old script (markers at 4 places of 11) and passes on the new.
+The second run started at 08:43.

@@ -27,7 +27,7 @@ fi
 cat "$out/run.txt"
 grep -q '^rule NW.a: [0-9]* markers$' "$out/run.txt" || { echo "drc-extra-$mode selftest: no NW.a marker"; exit 1; }
 if [[ $mode == windows ]]; then
-  places=$(sed -n 's/^windows: .* markers at \([0-9]*\) places$/\1/p' "$out/run.txt")
+  places=$(sed -n 's/^windows: .* markers at \([0-9]*\) places, .*$/\1/p' "$out/run.txt")
 else
   places=$(grep -o 'edge-pair: ([^<]*' "$out/run/extra.lyrdb" | sort -u | wc -l)
 fi

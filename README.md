@@ -119,7 +119,7 @@ rebuilt D4's figures from a clean checkout.
 | T14 | clock-tree stage at `b477c7b` | deep gates grouped by own insertion on 11 feeds; clock power 49.5 mW at the tree | `runs/t_clock.rst` |
 | D3 | `make signoff` at `b477c7b` from P8's placement: leaf buffers, no dummy loads, feeds by own insertion | every sign-off check passes but rebuilt; mean 2.469 ns, spread 0.402 ns; clock 33.13 mW, total 88.40 mW; `ring_clk` 1.198, 0.261 ns; strict antenna deck 8 markers at one buffer input | `runs/d3.rst` |
 | R1 | `make signoff` from a clean checkout at `0905db8` (release 1.1) | 3 h 13 min; SIGNOFF PASS, 30 checks, every own check passes; D2 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r1.rst` |
-| Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), the kit's deck in deep mode (`make drc-extra-deep`), sign-off's two unfinished parts with every operation logged, the kit's deck in tiled mode (`make drc-extra-tiled`) | none ended: stopped after 3 h 19 min, 1 h 21 min, 3 h 54 min and TILED_TIME; 0 markers in the seven parts that ended, and in LU.c and LU.c1 with tiles | `runs/r1.rst` |
+| Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), the kit's deck in deep mode (`make drc-extra-deep`), sign-off's two unfinished parts with every operation logged, the kit's deck in tiled mode (`make drc-extra-tiled`) | none ended: stopped after 3 h 19 min, 1 h 21 min, 3 h 54 min and 1 h 18 min; 0 markers in the seven parts that ended, and in LU.c and LU.c1 with tiles | `runs/r1.rst` |
 | T15 | clock-tree stage at `be10aa2` | a second tree-builder call for `ring_clk` fails in one session; its 70 buffers swapped to sg13g2_buf_16 instead | `runs/t_clock.rst` |
 | D4 | `make signoff` at `be10aa2` from P8's placement: D3 with `ring_clk` at sg13g2_buf_16, first antenna round always | 2 h 20 min from the tree; all but rebuilt and a busy-script mutants start pass (mutants alone: pass); clock 33.22 mW; spread 0.402 ns; strict antenna 0 markers; views committed | `runs/d4.rst` |
 | R2 | `make signoff` from a clean checkout at `bc319a5` (release 1.2) | 2 h 27 min; every own check passes; SIGNOFF PASS 29 checks, lock not applicable (no locked folder beside the clone); `make signoff-final` with it: SIGNOFF PASS, 30 checks; D4 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r2.rst` |
@@ -144,7 +144,7 @@ says otherwise. R1's results equal D2's, R2's equal D4's.
 | Floorplan, pins and scan on the placed database | `make floorplan-check` (CI) | 47 of 47 | placement unchanged | placement unchanged |
 | Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL | same RTL |
 | Kit's extra DRC rules, kit's deep mode | `make drc-extra-deep` | not run | not ended after 3 h 54 min on release 1.1's GDS, stopped | not run |
-| Kit's extra DRC rules, tiled mode | `make drc-extra-tiled` | not run | TILED_ROW | not run |
+| Kit's extra DRC rules, tiled mode | `make drc-extra-tiled` | not run | not ended after 1 h 18 min on release 1.1's GDS, stopped | not run |
 | Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL | same RTL |
 
 The census and hold-cell targets joined `make signoff`'s own checks after
@@ -237,7 +237,9 @@ Open:
     on 8 threads: stopped after 3 h 54 min, one worker busy in one check.
   - `make drc-extra-tiled`, the kit's deck with its rules unchanged in
     KLayout's tiled mode (100 um tiles, 30 um borders, 8 threads), alone:
-    TILED_RESULT
+    stopped after 1 h 18 min at 28 GB, 22 min into one flat check that the
+    deck's own helper runs outside the tiles on one core (a stack sample
+    showed it).
   The rules of extra0 and extra4 are unchecked, and so is release 1.2's
   GDS. A next attempt would cut the GDS into windows with 30 um of overlap,
   run the deck flat on each, eight at a time, and keep the markers of each
