@@ -227,4 +227,31 @@ the cause: the cutting script deleted each window's cell with its child
 cells, which the next windows share, so vias and cells were missing. With
 that fixed, the self-test, which now places one NWell cell eleven times,
 fails on the old script (markers at 4 places of 11) and passes on the new.
-The second run started at 08:43.
+
+The second run, alone on the machine from 08:43:35 to 09:05:20 (21 min
+43 s), ended in all 64 windows, each running all 292 rules of the deck.
+The longest window took 230 s and at most 0.97 GB; the machine's memory in
+use was at most 5.9 GB. The count (``runs/drc_extra_windows_r11.txt``;
+``macros.tsv`` for it was written afterwards by the same code as the
+script's cut step, which the script now runs)::
+
+    rule M2.d: 47 markers
+    windows: 64 windows, 64 ended, 47 markers at 47 places, 47 of them touching a removed macro's outline
+    DRC FAIL
+
+Every marker is M2.d (Metal2 minimum area 0.144 um2) on a Metal2 stub from
+the router that reaches 0.355 um into a 2P SRAM's outline at its pin row:
+19 at y = 144.4 to 145.045 um (the two southern 2P SRAMs) and 28 at
+y = 1034.315 to 1034.96 um (the two northern ones). One was
+read against the full GDS: at ``B_DIN<16>`` of the 2P SRAM at x = 3044.7 um
+the stub (0.132 um2) overlaps the SRAM's own Metal2 pin
+(3044.59 to 3044.85 um, 134.575 to 144.53 um), with which it merges, so the
+marker comes from removing the macro; the other 46 were not read one by
+one. No other rule of the deck has a marker in any window core, latch-up
+rules LU.a to LU.d1 included.
+
+So the kit's extra rules have now run to the end on release 1.1's GDS,
+outside the SRAMs, with no marker but the 47 at the removed SRAMs' pins.
+The check itself fails as it must while those stand: a stand-in that keeps
+the SRAMs' pin shapes, or runs the SRAMs whole and sets aside the markers
+inside them, would tell them apart. Release 1.2's GDS has not been run.

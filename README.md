@@ -119,7 +119,7 @@ rebuilt D4's figures from a clean checkout.
 | T14 | clock-tree stage at `b477c7b` | deep gates grouped by own insertion on 11 feeds; clock power 49.5 mW at the tree | `runs/t_clock.rst` |
 | D3 | `make signoff` at `b477c7b` from P8's placement: leaf buffers, no dummy loads, feeds by own insertion | every sign-off check passes but rebuilt; mean 2.469 ns, spread 0.402 ns; clock 33.13 mW, total 88.40 mW; `ring_clk` 1.198, 0.261 ns; strict antenna deck 8 markers at one buffer input | `runs/d3.rst` |
 | R1 | `make signoff` from a clean checkout at `0905db8` (release 1.1) | 3 h 13 min; SIGNOFF PASS, 30 checks, every own check passes; D2 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r1.rst` |
-| Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), the kit's deck in deep mode (`make drc-extra-deep`), sign-off's two unfinished parts with every operation logged, the kit's deck in tiled mode (`make drc-extra-tiled`) | none ended: stopped after 3 h 19 min, 1 h 21 min, 3 h 54 min and 1 h 18 min; 0 markers in the seven parts that ended, and in LU.c and LU.c1 with tiles | `runs/r1.rst` |
+| Extra DRC | release 1.1's GDS: sign-off's drc with the extra rules twice, alone (`make drc-extra`), the kit's deck in deep mode (`make drc-extra-deep`), sign-off's two unfinished parts with every operation logged, the kit's deck in tiled mode (`make drc-extra-tiled`), then flat on windows (`make drc-extra-windows`) | on the whole die none ended: stopped after 3 h 19 min, 1 h 21 min, 3 h 54 min and 1 h 18 min; on windows, ended in 22 min with 47 M2.d markers, all at removed SRAM pins | `runs/r1.rst` |
 | T15 | clock-tree stage at `be10aa2` | a second tree-builder call for `ring_clk` fails in one session; its 70 buffers swapped to sg13g2_buf_16 instead | `runs/t_clock.rst` |
 | D4 | `make signoff` at `be10aa2` from P8's placement: D3 with `ring_clk` at sg13g2_buf_16, first antenna round always | 2 h 20 min from the tree; all but rebuilt and a busy-script mutants start pass (mutants alone: pass); clock 33.22 mW; spread 0.402 ns; strict antenna 0 markers; views committed | `runs/d4.rst` |
 | R2 | `make signoff` from a clean checkout at `bc319a5` (release 1.2) | 2 h 27 min; every own check passes; SIGNOFF PASS 29 checks, lock not applicable (no locked folder beside the clone); `make signoff-final` with it: SIGNOFF PASS, 30 checks; D4 rebuilt exactly; `--release` SIGNOFF PASS, 31 checks | `runs/r2.rst` |
@@ -145,6 +145,7 @@ says otherwise. R1's results equal D2's, R2's equal D4's.
 | Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL | same RTL |
 | Kit's extra DRC rules, kit's deep mode | `make drc-extra-deep` | not run | not ended after 3 h 54 min on release 1.1's GDS, stopped | not run |
 | Kit's extra DRC rules, tiled mode | `make drc-extra-tiled` | not run | not ended after 1 h 18 min on release 1.1's GDS, stopped | not run |
+| Kit's extra DRC rules, flat on windows, SRAMs removed | `make drc-extra-windows` | not run | fails: ended in 21 min 43 s on release 1.1's GDS, 47 M2.d markers, all at removed SRAM pins | not run |
 | Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL | same RTL |
 
 The census and hold-cell targets joined `make signoff`'s own checks after
@@ -156,9 +157,11 @@ Each check has been seen to fail on a bad input: `make views-check-selftest`,
 `long-selftest`, the floorplan check on P6's placement, the antenna deck
 on P6's GDS (12 markers), `make clock-census` on a placed database (79
 unrouted clock nets), `make clockgate` with a group row removed, and `make
-drc-extra-deep-selftest` and `drc-extra-tiled-selftest` (eleven NWells
-0.50 um wide every 25 um, some on tile edges: NW.a markers at all 11
-places, DRC FAIL; both in CI).
+drc-extra-deep-selftest`, `drc-extra-tiled-selftest` and
+`drc-extra-windows-selftest` (one NWell cell 0.50 um wide placed every
+25 um, some on tile or window edges: NW.a markers at all 11 places, in the
+cell once in deep mode, DRC FAIL; all three in CI; the windows test also
+fails on the first cutting script, 4 places of 11).
 
 ## Closed and open
 
@@ -224,8 +227,9 @@ Open:
   the limit whatever OpenROAD's check says, added no diode, so it is not
   shown to cure such a net; no diode is put beside moved clock gates.
 - The kit's extra DRC rules are left out of `signoff/rim.toml`
-  (`decks.extra_rules = false`) and have never ended on this die, in any of
-  three ways (`runs/r1.rst`, Extra DRC rules), all on release 1.1's GDS:
+  (`decks.extra_rules = false`). On the whole die they ended in none of
+  three ways, and on windows of it they ended with 47 markers, all on
+  release 1.1's GDS (`runs/r1.rst`, Extra DRC rules):
   - `make drc-extra`, sign-off's drc check with a copy that differs only
     there, alone on the machine: stopped twice, after 3 h 19 min and
     1 h 21 min. Seven of its nine deck parts ended with 0 markers; extra0
@@ -240,10 +244,19 @@ Open:
     stopped after 1 h 18 min at 28 GB, 22 min into one flat check that the
     deck's own helper runs outside the tiles on one core (a stack sample
     showed it).
-  The rules of extra0 and extra4 are unchecked, and so is release 1.2's
-  GDS. A next attempt would cut the GDS into windows with 30 um of overlap,
-  run the deck flat on each, eight at a time, and keep the markers of each
-  window's core. Density rules are not run (no fill).
+  - `make drc-extra-windows`, the kit's deck unchanged, flat on one thread,
+    on 64 windows of 300 um with 30 um margins, eight at a time, the SRAMs
+    removed as sign-off's black boxes: all 64 ended in 21 min 43 s (at most
+    0.97 GB a window), every window running all 292 rules. Its check fails
+    on 47 markers, all M2.d (Metal2 minimum area) on router stubs that
+    reach into a 2P SRAM's outline at its pins; the one read against the
+    full GDS merges there with the SRAM's own Metal2 pin, so it comes from
+    removing the macro, and the other 46 were not read one by one. No other
+    rule has a marker (`runs/drc_extra_windows_r11.txt`).
+  So outside the SRAMs the extra rules find nothing on release 1.1's GDS but
+  the 47 stubs at removed SRAM pins; the check stays failing until a
+  stand-in keeps the SRAMs' pin shapes. Release 1.2's GDS has not been run.
+  Density rules are not run (no fill).
 - Design review C-5 (scan hops across tap seams) and C-7 (no single row of
   taps) are left as they are.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
@@ -269,8 +282,8 @@ bench vectors are reproduced by the model, then side by side (`make -j4 ci`)
 the sign-off groups lock, design and bench, coverage and mutants, the
 two-lane test, the four-state check and the survivors check, and the flow through global
 placement with the floorplan and scan check, the early sign-off check and
-the scan flush on the placed netlist, and the self-tests of both extra-DRC
-stand-ins (19 minutes on this machine, in a run on a clean clone of
+the scan flush on the placed netlist, and the self-tests of the three
+extra-DRC stand-ins (19 minutes on this machine, in a run on a clean clone of
 `3dec5b4` beside a KLayout run on 8 threads).
 
 The whole sign-off from a clean checkout is `make signoff`. Other targets:
@@ -279,7 +292,7 @@ synth floorplan place cts route final`, `make eco`, `make eco-antenna`, `make
 paths`, `make measure`, `make scan-flush`, `make antenna-strict`, `make
 views`, `make views-check`, `make hold-cells`, `make clock-census`, `make
 clock-picture`, `make drc-extra`, `make drc-extra-deep`, `make drc-extra-tiled`, `make
-scan-order-study`.
+drc-extra-windows`, `make scan-order-study`.
 
 ## Tools
 
