@@ -103,3 +103,18 @@ Clock tree cells, clock wire, um           4,217,        5,172,        4,005,
 Cell area, um2                             1,917,244     1,896,803     1,836,891
 Views check, largest difference, ns        0.032         0.037         0.035
 =========================================  ============  ============  ============
+
+Extra DRC rules
+===============
+
+``make drc-extra-windows`` (run record R1, Windows) on R2's final GDS, from
+09:10 to 09:33, beside a CI dry run: all 64 windows ended, 1,387 s, at
+most 0.95 GB a window (``runs/drc_extra_windows_r12.txt``)::
+
+    rule M2.d: 57 markers
+    windows: 64 windows, 64 ended, 57 markers at 57 places, 57 of them touching a removed macro's outline
+    DRC FAIL
+
+As on release 1.1's GDS (47), every marker is Metal2 minimum area and
+touches a removed SRAM's outline; these 57 were not read one by one. No
+other rule of the deck has a marker in a window core.

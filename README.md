@@ -22,7 +22,7 @@ cycles (two chirp intervals) after it arrived.
   To rebuild it: `git checkout bc319a5`, then `make signoff` with the locked
   folder beside the checkout.
 - Release 1.2 changes the flow only (`rtl/`, `tb/` and constraints as
-  releases 1.0 and 1.1 have them): `ring_clk`'s tree at sg13g2_buf_16, leaf
+  release 1.1 has them): `ring_clk`'s tree at sg13g2_buf_16, leaf
   buffers and no dummy loads on `clk`, deep clock gates grouped on feeds by
   their own insertion, and a first antenna round that always repairs. Against
   release 1.1 it cuts the clock network's power from 57.89 to 33.22 mW and
@@ -145,7 +145,7 @@ says otherwise. R1's results equal D2's, R2's equal D4's.
 | Mutant survivors | `make survivors` (CI) | fill_mask killed from concrete power-up values and by the four-state check; p1_clr and s_left proved unobservable | same RTL | same RTL |
 | Kit's extra DRC rules, kit's deep mode | `make drc-extra-deep` | not run | not ended after 3 h 54 min on release 1.1's GDS, stopped | not run |
 | Kit's extra DRC rules, tiled mode | `make drc-extra-tiled` | not run | not ended after 1 h 18 min on release 1.1's GDS, stopped | not run |
-| Kit's extra DRC rules, flat on windows, SRAMs removed | `make drc-extra-windows` | not run | fails: ended in 21 min 43 s on release 1.1's GDS, 47 M2.d markers, all at removed SRAM pins | not run |
+| Kit's extra DRC rules, flat on windows, SRAMs removed | `make drc-extra-windows` | not run | fails: ended in 21 min 43 s on release 1.1's GDS, 47 M2.d markers, all at removed SRAM pins | fails: ended in 23 min (beside CI), 57 M2.d markers, all touching removed SRAM outlines |
 | Clock gating | `make clockgate` | `doc/clock_gates.rst`: 5,337 of 13,843 flops behind 80 gates, 8,506 ungated in 39 groups with their reasons | same RTL | same RTL |
 
 The census and hold-cell targets joined `make signoff`'s own checks after
@@ -255,8 +255,10 @@ Open:
     rule has a marker (`runs/drc_extra_windows_r11.txt`).
   So outside the SRAMs the extra rules find nothing on release 1.1's GDS but
   the 47 stubs at removed SRAM pins; the check stays failing until a
-  stand-in keeps the SRAMs' pin shapes. Release 1.2's GDS has not been run.
-  Density rules are not run (no fill).
+  stand-in keeps the SRAMs' pin shapes. On release 1.2's GDS (R2) the same
+  ran to the end in 23 min beside a CI run: 57 M2.d markers, all touching
+  a removed SRAM's outline, no other rule (`runs/drc_extra_windows_r12.txt`,
+  not read one by one). Density rules are not run (no fill).
 - Design review C-5 (scan hops across tap seams) and C-7 (no single row of
   taps) are left as they are.
 - Cell count 2.7 times the Statement of Work's estimate of about 32,000
@@ -283,8 +285,8 @@ the sign-off groups lock, design and bench, coverage and mutants, the
 two-lane test, the four-state check and the survivors check, and the flow through global
 placement with the floorplan and scan check, the early sign-off check and
 the scan flush on the placed netlist, and the self-tests of the three
-extra-DRC stand-ins (19 minutes on this machine, in a run on a clean clone of
-`3dec5b4` beside a KLayout run on 8 threads).
+extra-DRC stand-ins (24 minutes on this machine, in a run on a clean clone of
+`9795e31` beside eight KLayout runs).
 
 The whole sign-off from a clean checkout is `make signoff`. Other targets:
 `make vectors bench lanes2 xcheck resets-selftest survivors long clockgate`, `make
