@@ -411,6 +411,7 @@ module rim
   rim_dechirp u_dechirp (
     .clk    (clk),
     .rst_n  (core_rst_n),
+    .scan_en (scan_en),
     .start  (dech_start),
     .ctr    (dech_ctr),
     .slope  (dech_slope),
@@ -427,6 +428,7 @@ module rim
   rim_fft u_fft (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .dw_vld      (dech_wr_vld),
     .dw_ctx      (dech_wr_ctx),
     .dw_n        (dech_wr_n),
@@ -451,6 +453,7 @@ module rim
   rim_cordic u_cordic (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_vld    (cor_in_vld),
     .in_mode   (cor_in_mode),
     .in_x      (cor_in_x),
@@ -467,6 +470,7 @@ module rim
   rim_newton u_newton (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .start     (nwt_start),
     .seg_start (nwt_seg_start),
     .seg_end   (nwt_seg_end),
@@ -489,6 +493,7 @@ module rim
   rim_nco u_nco (
     .clk   (clk),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .load  (nco_load),
     .phi   (nco_phi),
     .dphi  (nco_dphi),
@@ -500,6 +505,7 @@ module rim
   rim_cmac u_cmac (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .clr      (cmac_clr),
     .fit_log2 (cmac_fit_log2),
     .op_vld   (cmac_op_vld),

@@ -4,6 +4,7 @@ module rim_cmac
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        clr,
   input  logic [2:0]  fit_log2,

@@ -4,6 +4,7 @@ module rim_cordic
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   in_vld,
   input  logic                   in_mode,   // 0: vectoring, 1: rotation

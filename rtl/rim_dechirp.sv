@@ -4,6 +4,7 @@ module rim_dechirp
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       start,
   input  logic [7:0][15:0]           slope,

@@ -4,6 +4,7 @@ module rim_fft
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       dw_vld,
   input  logic [1:0]                 dw_ctx,

@@ -4,6 +4,7 @@ module rim_nco
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        load,
   input  logic [31:0] phi,

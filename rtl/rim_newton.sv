@@ -4,6 +4,7 @@ module rim_newton
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [8:0]  seg_start,
