@@ -874,10 +874,27 @@ module rim_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inc_q    <= '0;
-      cnt_st_q <= '0;
+      inc_q <= '0;
     end else begin
       inc_q <= inc;
+    end
+  end
+
+  // A counter changes only on an increment or, for the two engine-time words, on eng_done.
+  logic sts_gclk;
+
+  rim_cg u_sts_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      ((|inc_q) || eng_done),
+    .test_en_i (scan_en),
+    .gclk_o    (sts_gclk)
+  );
+
+  always_ff @(posedge sts_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_st_q <= '0;
+    end else begin
       for (int i = 0; i < N_STATUS; i++) begin
         if ((i != S_ENG_LAST) && (i != S_ENG_MAX)) begin
           if ({1'b0, cnt_st_q[i]} + {15'd0, inc_q[i]} > 17'h0FFFF) begin
