@@ -160,8 +160,8 @@ are those of the first review; R2 numbers are the cases of the second.
      - A fill-buffer entry is reused eight samples later but a sample's class
        is final only after seven more: a faster stream overwrites it.
      - medium
-     - Samples must be at least four cycles apart (specification, Strobe and
-       rotation); a one-word skid covers one cycle off strobe.
+     - The legal stream is the strobe of one rotation (specification, Strobe
+       and rotation); a one-word skid covers one cycle off strobe.
      - stream unit bench at a four-cycle gap (passes)
    * - P-7
      - The floor follows a slowly rising average, so a burst below about 16

@@ -136,11 +136,11 @@ SRAM clk  both   fast    12      0.823     -         0.964     -0.296 to -0.156 
 Insertion is measured at the register clock pins, and spread is max minus
 min. The SRAM clock pins are placed at least 0.3 ns ahead of the register
 mean at slow on purpose (block plan, SRAM read path).
-The 476 port registers lie within 0.220 ns of their clock's mean at slow and
-0.108 ns at fast, against a limit of 3% of the period or 500 ps. The flow's
+The 476 port registers lie within 0.235 ns of their clock's mean at slow and
+0.118 ns at fast, against a limit of 3% of the period or 500 ps. The flow's
 clock-tree report gives larger skews, because ``report_clock_skew`` counts
-uncertainty and reconvergence. Each clock pin presents 17.9 fF in the slow
-Liberty, the input of its pin buffer.
+uncertainty and reconvergence. The clock pins present 17.8 fF (``clk``) and
+18.2 fF (``ring_clk``) in the slow Liberty, the inputs of their pin buffers.
 
 The two clocks are asynchronous. Each crossing is a toggle handshake inside
 the block, and the hand-off SDC bounds it with

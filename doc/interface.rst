@@ -61,10 +61,15 @@ Stream
 Channel *c* occupies ``smp_dat[32c+31:32c]`` as ``{Q[15:0], I[15:0]}``, two's
 complement, and ``res_dat`` is packed the same way. Residual *k* of an
 accepted chirp leaves in cycle S\ :sub:`N` + slot(k) + 7,360 with ``res_vld``
-high. In all other cycles ``res_vld`` is low and ``res_dat`` is zero. Valid
-samples must be at least four cycles apart. Framing, rotation and the
-acceptance of early and short chirps are defined in the specification (Stream
-timing).
+high. In all other cycles ``res_vld`` is low and ``res_dat`` is zero. Sample
+*k* of a chirp must arrive in cycle S\ :sub:`N` + slot(k), the 20 Msps strobe of
+one rotation, and a chirp may end after any sample (short chirp). Any other
+stream is outside the interface. A sample at most one cycle off its strobe,
+with its neighbours on theirs, is counted in ``OFF_STROBE`` and leaves in its
+slot. Framing, rotation and the acceptance of early and short chirps are
+defined in the specification (Stream timing). Residuals follow the
+specification (Estimation) bit for bit, with the Newton constants tabled there
+(Newton iterations).
 
 Register ring
 =============
@@ -90,7 +95,8 @@ Protocol rules:
 * The byte position counts valid bytes modulo four. A cycle with
   ``ring_in_vld`` low returns it to byte 0, so frames may follow back to back
   and a frame cut short by an idle cycle is dropped. A write cut before byte 3
-  has no effect.
+  has no effect. A read cut after byte 2 has already forwarded byte 2 with the
+  register's low byte.
 * A read takes both data bytes from the value of the register in the cycle of
   byte 2. The incoming data bytes of a read frame are discarded.
 * Writes to read-only or unknown addresses are ignored. Reads of ``APPLY``
@@ -133,8 +139,13 @@ Address  Name             Acc  Reset    Fields
 0x1A     ``OFF_STROBE``   RO   0x0000   off-strobe samples
 0x1B     ``FRAME_SHORT``  RO   0x0000   short chirps
 0x1C     ``FRAME_EARLY``  RO   0x0000   early chirps dropped
-0x1D     ``ENG_LAST``     RO   0x0000   engine cycles of the last job
-0x1E     ``ENG_MAX``      RO   0x0000   most engine cycles of any job
+0x1D     ``ENG_LAST``     RO   0x0000   core cycles of the last job, from the
+                                        edge at which the engine takes it from
+                                        the job slot to the edge at which the
+                                        engine is idle again, once both raw
+                                        ports have been idle for two cycles
+                                        after its last residual write
+0x1E     ``ENG_MAX``      RO   0x0000   largest ``ENG_LAST`` of any job
 0x1F     ``CHIRPS``       RO   0x0000   accepted chirps
 0x20-7F  unused           -    -        read 0, writes ignored
 =======  ===============  ===  =======  ===========================================

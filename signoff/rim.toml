@@ -56,9 +56,10 @@ scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test controls, held by case analysis in each mode and changed only between tests"
 
-# The kit's extra DRC rules take over two hours on this die (run P5: the main
-# rules one hour); a release of over 10,000 cells leaves them out too. Run P5
-# ran them (extra0 to extra5).
+# The kit's extra DRC rules have not completed on the whole die: run P5
+# stopped two of its six extra decks (extra0 to extra5) after 3 h 15 min,
+# where the main rules took one hour. A release of over 10,000 cells leaves
+# them out too.
 [decks]
 extra_rules = false
 

@@ -93,24 +93,24 @@ used. The slot of sample *k* is::
 
     slot(k) = 23 * (k >> 2) + OFF[k & 3]
 
-A sample *k* that arrives in a cycle other than S\ :sub:`N` + slot(k) is an
-off-strobe sample. It is stored and processed as usual, leaves in its slot, and
-increments ``off_strobe``. Samples 1, 2 and 3 are judged against the rotation
-chosen from them, so they are never off-strobe unless no rotation matched.
-Valid samples must be at least four cycles apart (``SMP_GAP_MIN``): the fill
-buffer reuses an entry eight samples later, and the class of a sample is final
-only after seven more samples, so one sample off its strobe by a cycle is
-taken, but a stream faster than that is outside the interface.
+The legal stream is the strobe of one rotation: sample *k* of a chirp arrives
+in cycle S\ :sub:`N` + slot(k), and a chirp may end after any sample (short
+chirp). Any other stream is outside the interface. A sample *k* that arrives in
+another cycle is an off-strobe sample and increments ``off_strobe``; a sample
+at most one cycle off its strobe, with its neighbours on theirs, is stored and
+processed as usual and leaves in its slot. Samples 1, 2 and 3 are judged
+against the rotation chosen from them, so they are never off-strobe unless no
+rotation matched.
 
 Fixed latency
 -------------
 
 Residual *k* of an accepted chirp *N* is presented on ``res_dat`` with
-``res_vld`` high in cycle S\ :sub:`N` + slot(k) + 7,360, for k = 0 to C-1. An
-on-strobe sample therefore leaves exactly 7,360 cycles after it arrived. In
-every other cycle ``res_vld`` is low and ``res_dat`` is zero. Because accepted
-chirps start at least 3,680 cycles apart and a chirp spans at most 2,939
-cycles, the output slots of two chirps never overlap.
+``res_vld`` high in cycle S\ :sub:`N` + slot(k) + 7,360, for k = 0 to C-1. Every
+sample of the legal stream therefore leaves exactly 7,360 cycles after it
+arrived. In every other cycle ``res_vld`` is low and ``res_dat`` is zero.
+Because accepted chirps start at least 3,680 cycles apart and a chirp spans at
+most 2,939 cycles, the output slots of two chirps never overlap.
 
 Raw buffers
 -----------
@@ -240,17 +240,17 @@ the ready cycle is defined arithmetically, whatever the pipeline: with
 * ``T_r = A(C - 1) + READY_DELAY`` if the chirp is full (C = 512);
 * ``T_r = A(C - 1) + GAP_MAX + READY_DELAY`` for a short chirp.
 
-``READY_DELAY`` is a constant of ``rim_pkg``. A short chirp is closed when no
-valid sample arrives in the ``GAP_MAX`` cycles after its last one; a sample that
-arrives ``GAP_MAX`` + 1 or more cycles after the previous one starts a new chirp
-(only while the chirp holds 1 to 511 samples).
+``READY_DELAY`` = 8. A short chirp is closed when no valid sample arrives in
+the ``GAP_MAX`` cycles after its last one; a sample that arrives ``GAP_MAX`` + 1
+or more cycles after the previous one starts a new chirp (only while the chirp
+holds 1 to 511 samples).
 
 Engine jobs and the deadline
 ----------------------------
 
 The deadline of a job is the cycle in which the drain read of its first sample
-is issued, ``D = S_N + slot(istart) + 7360 - DRAIN_LEAD`` (``DRAIN_LEAD`` is a
-constant of ``rim_pkg``). The sequencer reserves engine time with a worst-case
+is issued, ``D = S_N + slot(istart) + 7360 - DRAIN_LEAD`` with
+``DRAIN_LEAD`` = 8. The sequencer reserves engine time with a worst-case
 figure ``W_MAX`` (``rim_pkg``; 3,650 cycles at four lanes, 5,700 at two). With ``T_r`` the
 ready cycle and ``R`` the end of the last reservation::
 
@@ -262,9 +262,10 @@ a job (assertion), so it always starts no later than ``T_s``. A job that is not
 accepted is blanked as an overrun.
 
 With four lanes a job is always accepted in a stream of chirps at least 3,680
-cycles apart. With two lanes the engine takes about 5,400 cycles, so after a
-removed chirp the next chirp's candidate is an overrun and the one after is
-removed: one burst is cleared every second chirp (design review DR-2).
+cycles apart. With two lanes the engine takes about 5,400 cycles, so a
+candidate that follows a removed one is an overrun unless the rule above
+accepts it, as it does when the first burst lies early in its chirp and the
+second late in its own (design review DR-2).
 
 Configuration snapshot
 ----------------------
@@ -398,9 +399,21 @@ Three Gauss-Newton iterations, each over the window:
 The constants are the inverse normal matrix of the basis (1, u, u\ :sup:`2`)
 over the window, scaled by 2\ :sup:`16+Q`, and rounded. With ``A = sum u^2``,
 ``B = sum u^4`` and ``D = N*B - A^2``: ``G00 = B/D``, ``G02 = G20 = -A/D``,
-``G11 = 1/A``, ``G22 = N/D``. The integer values are in ``rim_pkg``
-(``NEWTON_G``, indexed by the window code 0: N = 8, 1: 16, 2: 32, 3: 24) and
-are produced by ``model/rim_model.py --constants``.
+``G11 = 1/A``, ``G22 = N/D``. Each constant is rounded half away from zero,
+and the Q of each row is the largest for which every constant of the row is at
+most 2\ :sup:`17` - 1 in magnitude (18 bits, two's complement):
+
+===  ======  ======  =======  ========  =====  ==  ==  ==
+N    G00     G02     G11      G20       G22    Q0  Q1  Q2
+===  ======  ======  =======  ========  =====  ==  ==  ==
+8    75,776  -2,048  99,864   -65,536   3,121  2   8   7
+16   74,216  -488    98,690   -124,830  1,469  3   11  11
+24   98,590  -286    116,711  -73,327   383    4   13  12
+32   73,848  -120    98,400   -123,362  362    4   14  14
+===  ======  ======  =======  ========  =====  ==  ==  ==
+
+``rim_pkg`` holds them as ``NEWTON_*``, indexed by the window code (0: N = 8,
+1: 16, 2: 32, 3: 24).
 
 Synthesis and fit
 -----------------
@@ -514,8 +527,13 @@ Address  Name             Acc   Reset    Function
 0x1A     ``OFF_STROBE``   RO    0        off-strobe samples
 0x1B     ``FRAME_SHORT``  RO    0        short chirps
 0x1C     ``FRAME_EARLY``  RO    0        early chirps dropped
-0x1D     ``ENG_LAST``     RO    0        engine cycles of the last job
-0x1E     ``ENG_MAX``      RO    0        most engine cycles of any job
+0x1D     ``ENG_LAST``     RO    0        core cycles of the last job, from the edge
+                                         at which the engine takes it from the job
+                                         slot to the edge at which the engine is
+                                         idle again, once both raw ports have been
+                                         idle for two cycles after its last
+                                         residual write
+0x1E     ``ENG_MAX``      RO    0        largest ``ENG_LAST`` of any job
 0x1F     ``CHIRPS``       RO    0        accepted chirps
 =======  ===============  ====  =======  ===============================================
 
