@@ -165,10 +165,20 @@ module rim_ring
   assign ring_out_dat = ring_out_dat_q;
 
   // STAGING REGISTERS
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic stage_gclk;
+
+  rim_cg u_stage_cg (
+    .clk_i     (ring_clk),
+    .rst_ni    (ring_rst_n),
+    .en_i      (wr_hit),
+    .test_en_i (scan_en),
+    .gclk_o    (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       stage_q <= CFG_RST;
-    end else if (wr_hit) begin
+    end else begin
       if (addr_q == A_THR) begin
         stage_q.thr_on  <= wr_dat[7:0];
         stage_q.thr_off <= wr_dat[15:8];
