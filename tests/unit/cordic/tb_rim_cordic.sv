@@ -25,6 +25,7 @@ module tb_rim_cordic;
   rim_cordic u_dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_vld    (in_vld),
     .in_mode   (in_mode),
     .in_x      (in_x),

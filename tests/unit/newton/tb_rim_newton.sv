@@ -44,6 +44,7 @@ module tb_rim_newton;
   rim_newton u_dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .start     (start),
     .seg_start (seg_start),
     .seg_end   (seg_end),
@@ -64,8 +65,9 @@ module tb_rim_newton;
   );
 
   rim_nco u_nco (
-    .clk   (clk),
-    .rst_n (rst_n),
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
     .load  (nco_load),
     .phi   (nco_phi),
     .dphi  (nco_dphi),
