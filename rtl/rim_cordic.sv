@@ -64,21 +64,35 @@ module rim_cordic
   logic [15:0]            arg_b_q;   // y
   logic [CORDIC_TAGW-1:0] tag_in_q;
 
+  logic                   in_gclk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vld_in_q  <= 1'b0;
+      vld_in_q <= 1'b0;
+    end else begin
+      vld_in_q <= in_vld;
+    end
+  end
+
+  rim_cg u_in_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (in_vld),
+    .test_en_i (scan_en),
+    .gclk_o    (in_gclk)
+  );
+
+  always_ff @(posedge in_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       mode_in_q <= 1'b0;
       arg_a_q   <= '0;
       arg_b_q   <= '0;
       tag_in_q  <= '0;
     end else begin
-      vld_in_q <= in_vld;
-      if (in_vld) begin
-        mode_in_q <= in_mode;
-        arg_a_q   <= in_mode ? in_phase : in_x;
-        arg_b_q   <= in_y;
-        tag_in_q  <= in_tag;
-      end
+      mode_in_q <= in_mode;
+      arg_a_q   <= in_mode ? in_phase : in_x;
+      arg_b_q   <= in_y;
+      tag_in_q  <= in_tag;
     end
   end
 
@@ -129,12 +143,15 @@ module rim_cordic
   end
 
   // ITERATION STAGES
+  // Every stage writes its own element of these arrays on its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [19:0]     x_q    [CORDIC_ITER];
   logic signed [19:0]     y_q    [CORDIC_ITER];
   logic signed [19:0]     z_q    [CORDIC_ITER];
   logic                   vld_q  [CORDIC_ITER];
   logic                   mode_q [CORDIC_ITER];
   logic [CORDIC_TAGW-1:0] tag_q  [CORDIC_ITER];
+  /* verilator lint_on MULTIDRIVEN */
 
   for (genvar i = 0; i < CORDIC_ITER; i++) begin : g_stage
     logic signed [19:0]     x_prev;
@@ -185,17 +202,35 @@ module rim_cordic
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        vld_q[i] <= 1'b0;
+      end else begin
+        vld_q[i] <= vld_prev;
+      end
+    end
+
+    // Data load with the valid of the stage before. The next stage and the output
+    // register never read them while this stage's valid is low.
+    logic stage_gclk;
+
+    rim_cg u_stage_cg (
+      .clk_i     (clk),
+      .rst_ni    (rst_n),
+      .en_i      (vld_prev),
+      .test_en_i (scan_en),
+      .gclk_o    (stage_gclk)
+    );
+
+    always_ff @(posedge stage_gclk or negedge rst_n) begin
+      if (!rst_n) begin
         x_q[i]    <= '0;
         y_q[i]    <= '0;
         z_q[i]    <= '0;
-        vld_q[i]  <= 1'b0;
         mode_q[i] <= 1'b0;
         tag_q[i]  <= '0;
       end else begin
         x_q[i]    <= x_next;
         y_q[i]    <= y_next;
         z_q[i]    <= z_next;
-        vld_q[i]  <= vld_prev;
         mode_q[i] <= mode_prev;
         tag_q[i]  <= tag_prev;
       end
@@ -237,21 +272,35 @@ module rim_cordic
   logic [15:0]            out_y_q;
   logic [CORDIC_TAGW-1:0] out_tag_q;
 
+  logic                   out_gclk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_vld_q   <= 1'b0;
+      out_vld_q <= 1'b0;
+    end else begin
+      out_vld_q <= vld_q[LAST];
+    end
+  end
+
+  rim_cg u_out_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (vld_q[LAST]),
+    .test_en_i (scan_en),
+    .gclk_o    (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       out_theta_q <= '0;
       out_x_q     <= '0;
       out_y_q     <= '0;
       out_tag_q   <= '0;
     end else begin
-      out_vld_q <= vld_q[LAST];
-      if (vld_q[LAST]) begin
-        out_theta_q <= theta_round;
-        out_x_q     <= x_sat;
-        out_y_q     <= y_sat;
-        out_tag_q   <= tag_q[LAST];
-      end
+      out_theta_q <= theta_round;
+      out_x_q     <= x_sat;
+      out_y_q     <= y_sat;
+      out_tag_q   <= tag_q[LAST];
     end
   end
 

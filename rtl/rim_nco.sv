@@ -34,18 +34,46 @@ module rim_nco
   logic [31:0] dphi_q;
   logic [31:0] ddphi_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        load_step;
+  logic        phase_gclk;
+  logic        rate_gclk;
+
+  assign load_step = load || step;
+
+  rim_cg u_phase_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (load_step),
+    .test_en_i (scan_en),
+    .gclk_o    (phase_gclk)
+  );
+
+  always_ff @(posedge phase_gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
       dphi_q  <= '0;
-      ddphi_q <= '0;
     end else if (load) begin
       phase_q <= {16'(add_rc({16'd0, phi[31:16]}, {31'd0, phi[15]})), ~phi[15], phi[14:0]};
       dphi_q  <= dphi;
-      ddphi_q <= ddphi;
-    end else if (step) begin
+    end else begin
       phase_q <= add_rc(phase_q, dphi_q);
       dphi_q  <= add_rc(dphi_q, ddphi_q);
+    end
+  end
+
+  rim_cg u_rate_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (load),
+    .test_en_i (scan_en),
+    .gclk_o    (rate_gclk)
+  );
+
+  always_ff @(posedge rate_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ddphi_q <= '0;
+    end else begin
+      ddphi_q <= ddphi;
     end
   end
 

@@ -724,13 +724,6 @@ module rim_newton
       m1_last_q   <= 1'b0;
       m1_update_q <= 1'b0;
       m2_vld_q    <= 1'b0;
-      m2_hi_q     <= 1'b0;
-      m2_p_q      <= '0;
-      m2_c_sel_q  <= C_ZERO;
-      m2_dest_q   <= D_C0;
-      m2_first_q  <= 1'b0;
-      m2_last_q   <= 1'b0;
-      m2_update_q <= 1'b0;
       m3_vld_q    <= 1'b0;
       m3_dest_q   <= D_C0;
       m3_last_q   <= 1'b0;
@@ -750,8 +743,42 @@ module rim_newton
       end else if (m1_lo_q) begin
         m1_a_q <= {m1_a_hi_q[15], m1_a_hi_q};
       end
-      // m1 holds between steps, so m2 needs no enable
       m2_vld_q    <= (m1_lo_q || m1_hi_q) && !start;
+      m3_vld_q    <= m2_vld_q && m2_hi_q && !start;
+      if (m2_vld_q && m2_hi_q) begin
+        m3_dest_q   <= m2_dest_q;
+        m3_last_q   <= m2_last_q;
+        m3_update_q <= m2_update_q;
+      end
+    end
+  end
+
+  // PRODUCT STAGE
+  // Loads with both halves of a step, also in a start cycle that drops the step,
+  // because no reader takes m2 while m2_vld_q is low.
+  logic product_load;
+  logic product_gclk;
+
+  assign product_load = m1_lo_q || m1_hi_q;
+
+  rim_cg u_product_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (product_load),
+    .test_en_i (scan_en),
+    .gclk_o    (product_gclk)
+  );
+
+  always_ff @(posedge product_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      m2_hi_q     <= 1'b0;
+      m2_p_q      <= '0;
+      m2_c_sel_q  <= C_ZERO;
+      m2_dest_q   <= D_C0;
+      m2_first_q  <= 1'b0;
+      m2_last_q   <= 1'b0;
+      m2_update_q <= 1'b0;
+    end else begin
       m2_hi_q     <= m1_hi_q;
       m2_p_q      <= mul_booth(m1_a_q, m1_b_q);
       m2_c_sel_q  <= m1_c_sel_q;
@@ -759,12 +786,6 @@ module rim_newton
       m2_first_q  <= m1_first_q;
       m2_last_q   <= m1_last_q;
       m2_update_q <= m1_update_q;
-      m3_vld_q    <= m2_vld_q && m2_hi_q && !start;
-      if (m2_vld_q && m2_hi_q) begin
-        m3_dest_q   <= m2_dest_q;
-        m3_last_q   <= m2_last_q;
-        m3_update_q <= m2_update_q;
-      end
     end
   end
 
@@ -876,12 +897,6 @@ module rim_newton
       pc_q          <= '0;
       iter_q        <= '0;
       pend_q        <= '0;
-      acc_q         <= '0;
-      c0_q          <= '0;
-      c1_q          <= '0;
-      c2_q          <= '0;
-      phi_q         <= '0;
-      dphi_q        <= '0;
       usq_q         <= '0;
       s0_q          <= '0;
       s1_q          <= '0;
@@ -899,7 +914,6 @@ module rim_newton
         run_q         <= 1'b0;
         pend_q        <= '0;
         theta_c_got_q <= 1'b0;
-        c2_q          <= {{6{slope[15]}}, slope, 10'd0};
       end else begin
         if (win_state_q == WS_WIN) begin
           run_q  <= 1'b1;
@@ -930,36 +944,8 @@ module rim_newton
         assert (win_state_q != WS_DIV || div_step_q == 4'd0 || div_diff[20] || !div_diff[19])
           else $error("rim_newton: division remainder out of range");
 
-        if (m2_vld_q) begin
-          acc_q <= acc_next;
-        end
-        // A set and an update never meet on one register: c0 and c1 are set only
-        // before the first pass, when no update is in flight.
-        if (upd_vld && m3_dest_q == D_C0) begin
-          c0_q <= upd_value;
-        end else if (set_vld && m2_dest_q == D_C0) begin
-          c0_q <= set_value;
-        end
-        if (upd_vld && m3_dest_q == D_C1) begin
-          c1_q <= upd_value;
-        end else if (set_vld && m2_dest_q == D_C1) begin
-          c1_q <= set_value;
-        end
-        if (upd_vld && m3_dest_q == D_C2) begin
-          c2_q <= upd_value;
-        end
         if (set_vld && m2_dest_q == D_USQ) begin
           usq_q <= set_value[16:0];
-        end
-        if (set_vld && m2_dest_q == D_PHI) begin
-          phi_q <= set_value;
-        end else if (th_take) begin
-          phi_q <= add_rc(phi_q, dphi_q, 1'b0);
-        end
-        if (set_vld && m2_dest_q == D_DPHI) begin
-          dphi_q <= set_value;
-        end else if (th_take) begin
-          dphi_q <= add_rc(dphi_q, {c2_q[28:0], 3'd0}, 1'b0);
         end
 
         // running sums of the pass, then -S1 and S2 from the multiplier
@@ -976,6 +962,63 @@ module rim_newton
         end else if (set_vld && m2_dest_q == D_S2) begin
           s2_q <= set_value[29:0];
         end
+      end
+    end
+  end
+
+  // COEFFICIENTS AND ACCUMULATOR
+  // Written only while the sequencer runs, and c2 also on start.
+  logic coefficient_load;
+  logic coefficient_gclk;
+
+  assign coefficient_load = run_q || start;
+
+  rim_cg u_coefficient_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (coefficient_load),
+    .test_en_i (scan_en),
+    .gclk_o    (coefficient_gclk)
+  );
+
+  always_ff @(posedge coefficient_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_q  <= '0;
+      c0_q   <= '0;
+      c1_q   <= '0;
+      c2_q   <= '0;
+      phi_q  <= '0;
+      dphi_q <= '0;
+    end else if (start) begin
+      c2_q <= {{6{slope[15]}}, slope, 10'd0};
+    end else begin
+      if (m2_vld_q) begin
+        acc_q <= acc_next;
+      end
+      // A set and an update never meet on one register: c0 and c1 are set only
+      // before the first pass, when no update is in flight.
+      if (upd_vld && m3_dest_q == D_C0) begin
+        c0_q <= upd_value;
+      end else if (set_vld && m2_dest_q == D_C0) begin
+        c0_q <= set_value;
+      end
+      if (upd_vld && m3_dest_q == D_C1) begin
+        c1_q <= upd_value;
+      end else if (set_vld && m2_dest_q == D_C1) begin
+        c1_q <= set_value;
+      end
+      if (upd_vld && m3_dest_q == D_C2) begin
+        c2_q <= upd_value;
+      end
+      if (set_vld && m2_dest_q == D_PHI) begin
+        phi_q <= set_value;
+      end else if (th_take) begin
+        phi_q <= add_rc(phi_q, dphi_q, 1'b0);
+      end
+      if (set_vld && m2_dest_q == D_DPHI) begin
+        dphi_q <= set_value;
+      end else if (th_take) begin
+        dphi_q <= add_rc(dphi_q, {c2_q[28:0], 3'd0}, 1'b0);
       end
     end
   end

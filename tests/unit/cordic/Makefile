@@ -2,6 +2,7 @@ ROOT  := $(abspath ../../..)
 RTL   ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/unit/cordic
 SEED  ?= 1
+CG    := $(RTL)/rim_cg.sv $(ROOT)/tests/models/sg13g2_slgcp_1.v
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_rim_cordic --Mdir $(BUILD)/obj
 
@@ -16,12 +17,12 @@ bench: $(BUILD)/obj/Vtb_rim_cordic
 	cat $(BUILD)/bench.log
 	grep -q "^BENCH PASS" $(BUILD)/bench.log
 
-$(BUILD)/obj/Vtb_rim_cordic: $(RTL)/rim_pkg.sv $(RTL)/rim_cordic.sv tb_rim_cordic.sv
+$(BUILD)/obj/Vtb_rim_cordic: $(RTL)/rim_pkg.sv $(RTL)/rim_cordic.sv $(CG) tb_rim_cordic.sv
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) $^
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rim_cordic $(RTL)/rim_pkg.sv $(RTL)/rim_cordic.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --timescale 1ns/1ps --top-module rim_cordic $(RTL)/rim_pkg.sv $(RTL)/rim_cordic.sv $(CG)
 
 clean:
 	rm -rf $(BUILD)

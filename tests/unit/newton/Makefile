@@ -2,6 +2,7 @@ ROOT  := $(abspath ../../..)
 RTL   ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/unit/newton
 SEED  ?= 1
+CG    := $(RTL)/rim_cg.sv $(ROOT)/tests/models/sg13g2_slgcp_1.v
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_rim_newton --Mdir $(BUILD)/obj
 
@@ -16,13 +17,13 @@ bench: $(BUILD)/obj/Vtb_rim_newton
 	cat $(BUILD)/bench.log
 	grep -q "^BENCH PASS" $(BUILD)/bench.log
 
-$(BUILD)/obj/Vtb_rim_newton: $(RTL)/rim_pkg.sv $(RTL)/rim_newton.sv $(RTL)/rim_nco.sv tb_rim_newton.sv
+$(BUILD)/obj/Vtb_rim_newton: $(RTL)/rim_pkg.sv $(RTL)/rim_newton.sv $(RTL)/rim_nco.sv $(CG) tb_rim_newton.sv
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) $^
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rim_newton $(RTL)/rim_pkg.sv $(RTL)/rim_newton.sv
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rim_nco $(RTL)/rim_pkg.sv $(RTL)/rim_nco.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --timescale 1ns/1ps --top-module rim_newton $(RTL)/rim_pkg.sv $(RTL)/rim_newton.sv $(CG)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --timescale 1ns/1ps --top-module rim_nco $(RTL)/rim_pkg.sv $(RTL)/rim_nco.sv $(CG)
 
 clean:
 	rm -rf $(BUILD)
