@@ -16,12 +16,13 @@ bench: $(BUILD)/obj/Vtb_rim_cmac
 	cat $(BUILD)/bench.log
 	grep -q "^BENCH PASS" $(BUILD)/bench.log
 
-$(BUILD)/obj/Vtb_rim_cmac: $(RTL)/rim_pkg.sv $(RTL)/rim_cmac.sv tb_rim_cmac.sv
+$(BUILD)/obj/Vtb_rim_cmac: $(RTL)/rim_pkg.sv $(RTL)/rim_cg.sv $(RTL)/rim_cmac.sv $(ROOT)/tests/models/sg13g2_slgcp_1.v tb_rim_cmac.sv
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) $^
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rim_cmac $(RTL)/rim_pkg.sv $(RTL)/rim_cmac.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD --timescale 1ns/1ps --top-module rim_cmac $(RTL)/rim_pkg.sv $(RTL)/rim_cg.sv $(RTL)/rim_cmac.sv \
+	  $(ROOT)/tests/models/sg13g2_slgcp_1.v
 
 clean:
 	rm -rf $(BUILD)

@@ -25,6 +25,7 @@ module tb_rim_cmac;
   rim_cmac u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .clr      (clr),
     .fit_log2 (fit_log2),
     .op_vld   (op_vld),
