@@ -34,29 +34,44 @@ module rim_cmac
   logic [31:0] op_x_in_q;
   logic [31:0] op_s_in_q;
   logic        amp_in_q;
+  logic        operand_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clr_in_q      <= 1'b0;
       fit_log2_in_q <= 3'd0;
       op_vld_in_q   <= 1'b0;
-      op_sub_in_q   <= 1'b0;
-      op_ch_in_q    <= 2'd0;
-      op_x_in_q     <= 32'd0;
-      op_s_in_q     <= 32'd0;
       amp_in_q      <= 1'b0;
     end else begin
       clr_in_q      <= clr;
       fit_log2_in_q <= fit_log2;
       op_vld_in_q   <= op_vld;
-      op_sub_in_q   <= op_sub;
-      op_ch_in_q    <= op_ch;
-      op_x_in_q     <= op_x;
-      op_s_in_q     <= op_s;
       amp_in_q      <= amp;
     end
   end
 
+  // Every reader of the operand words is qualified by op_vld_in_q.
+  rim_cg u_operand_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (op_vld),
+    .test_en_i (scan_en),
+    .gclk_o    (operand_gclk)
+  );
+
+  always_ff @(posedge operand_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_sub_in_q <= 1'b0;
+      op_ch_in_q  <= 2'd0;
+      op_x_in_q   <= 32'd0;
+      op_s_in_q   <= 32'd0;
+    end else begin
+      op_sub_in_q <= op_sub;
+      op_ch_in_q  <= op_ch;
+      op_x_in_q   <= op_x;
+      op_s_in_q   <= op_s;
+    end
+  end
 
   localparam int unsigned AW = CMAC_ACC_W;
   localparam int unsigned MW = CMAC_AMP_W;
@@ -138,8 +153,12 @@ module rim_cmac
 
   // ACCUMULATORS
   // After amp_in_q each accumulator holds its channel's amplitude, sign-extended.
+  // Each channel is written under its own clock gate, and no two blocks write
+  // the same element.
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [AW-1:0] acc_re_q [4];
   logic signed [AW-1:0] acc_im_q [4];
+  /* verilator lint_on MULTIDRIVEN */
 
   // OPERANDS
   // Three products (Gauss): k1 = s_re * (a_re + a_im), k2 = a_re * u, k3 = a_im * v,
@@ -193,10 +212,34 @@ module rim_cmac
   logic                 p0_clr_q;
   logic                 p0_amp_q;
   logic [2:0]           p0_fit_q;
+  logic                 input_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p0_vld_q   <= 1'b0;
+      p0_vld_q <= 1'b0;
+      p0_clr_q <= 1'b0;
+      p0_amp_q <= 1'b0;
+      p0_fit_q <= '0;
+    end else begin
+      p0_vld_q <= op_vld_in_q;
+      p0_clr_q <= clr_in_q;
+      p0_amp_q <= amp_in_q;
+      if (clr_in_q) begin
+        p0_fit_q <= fit_log2_in_q;
+      end
+    end
+  end
+
+  rim_cg u_input_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (op_vld_in_q),
+    .test_en_i (scan_en),
+    .gclk_o    (input_gclk)
+  );
+
+  always_ff @(posedge input_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       p0_sub_q   <= 1'b0;
       p0_ch_q    <= '0;
       p0_a_re_q  <= '0;
@@ -206,27 +249,16 @@ module rim_cmac
       p0_u_q     <= '0;
       p0_v_q     <= '0;
       p0_x_q     <= '0;
-      p0_clr_q   <= 1'b0;
-      p0_amp_q   <= 1'b0;
-      p0_fit_q   <= '0;
     end else begin
-      p0_vld_q <= op_vld_in_q;
-      p0_clr_q <= clr_in_q;
-      p0_amp_q <= amp_in_q;
-      if (clr_in_q) begin
-        p0_fit_q <= fit_log2_in_q;
-      end
-      if (op_vld_in_q) begin
-        p0_sub_q   <= op_sub_in_q;
-        p0_ch_q    <= op_ch_in_q;
-        p0_a_re_q  <= opd_re;
-        p0_a_im_q  <= opd_im;
-        p0_a_sum_q <= opd_sum;
-        p0_s_re_q  <= op_s_in_q[15:0];
-        p0_u_q     <= op_sub_in_q ? s_minus : s_plus;
-        p0_v_q     <= op_sub_in_q ? s_plus : s_minus;
-        p0_x_q     <= op_x_in_q;
-      end
+      p0_sub_q   <= op_sub_in_q;
+      p0_ch_q    <= op_ch_in_q;
+      p0_a_re_q  <= opd_re;
+      p0_a_im_q  <= opd_im;
+      p0_a_sum_q <= opd_sum;
+      p0_s_re_q  <= op_s_in_q[15:0];
+      p0_u_q     <= op_sub_in_q ? s_minus : s_plus;
+      p0_v_q     <= op_sub_in_q ? s_plus : s_minus;
+      p0_x_q     <= op_x_in_q;
     end
   end
 
@@ -241,25 +273,41 @@ module rim_cmac
   logic        p1_clr_q;
   logic        p1_amp_q;
   logic [2:0]  p1_fit_q;
+  logic        product_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_vld_q <= 1'b0;
+      p1_clr_q <= 1'b0;
+      p1_amp_q <= 1'b0;
+      p1_fit_q <= '0;
+    end else begin
+      p1_vld_q <= p0_vld_q;
+      p1_clr_q <= p0_clr_q;
+      p1_amp_q <= p0_amp_q;
+      p1_fit_q <= p0_fit_q;
+    end
+  end
+
+  // p0 holds between operations, so this stage holds the same products as it
+  // would when clocked in every cycle.
+  rim_cg u_product_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (p0_vld_q),
+    .test_en_i (scan_en),
+    .gclk_o    (product_gclk)
+  );
+
+  always_ff @(posedge product_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       p1_sub_q <= 1'b0;
       p1_ch_q  <= '0;
       p1_k1_q  <= '0;
       p1_k2_q  <= '0;
       p1_k3_q  <= '0;
       p1_x_q   <= '0;
-      p1_clr_q <= 1'b0;
-      p1_amp_q <= 1'b0;
-      p1_fit_q <= '0;
     end else begin
-      // p0 holds between operations, so this stage needs no enable of its own
-      p1_vld_q <= p0_vld_q;
-      p1_clr_q <= p0_clr_q;
-      p1_amp_q <= p0_amp_q;
-      p1_fit_q <= p0_fit_q;
       p1_sub_q <= p0_sub_q;
       p1_ch_q  <= p0_ch_q;
       p1_k1_q  <= mul_booth(18'(p0_a_sum_q), p0_s_re_q);
@@ -327,23 +375,37 @@ module rim_cmac
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
+      fit_q <= '0;
+    end else if (p1_clr_q) begin
+      fit_q <= p1_fit_q;
+    end
+  end
+
+  // CHANNEL ACCUMULATORS
+  for (genvar c = 0; c < 4; c++) begin : g_acc
+    logic write;
+    logic accumulator_gclk;
+
+    assign write = (amp_run_q || acc_add) && acc_ch == 2'(c);
+
+    rim_cg u_accumulator_cg (
+      .clk_i     (clk),
+      .rst_ni    (rst_n),
+      .en_i      (write || p1_clr_q),
+      .test_en_i (scan_en),
+      .gclk_o    (accumulator_gclk)
+    );
+
+    always_ff @(posedge accumulator_gclk or negedge rst_n) begin
+      if (!rst_n) begin
         acc_re_q[c] <= '0;
         acc_im_q[c] <= '0;
-      end
-      fit_q <= '0;
-    end else begin
-      if (p1_clr_q) begin
-        fit_q <= p1_fit_q;
-      end
-      for (int c = 0; c < 4; c++) begin
-        if ((amp_run_q || acc_add) && acc_ch == 2'(c)) begin
-          acc_re_q[c] <= acc_wr_re;
-          acc_im_q[c] <= acc_wr_im;
-        end else if (p1_clr_q) begin
-          acc_re_q[c] <= '0;
-          acc_im_q[c] <= '0;
-        end
+      end else if (write) begin
+        acc_re_q[c] <= acc_wr_re;
+        acc_im_q[c] <= acc_wr_im;
+      end else begin  // p1_clr_q
+        acc_re_q[c] <= '0;
+        acc_im_q[c] <= '0;
       end
     end
   end
@@ -406,24 +468,56 @@ module rim_cmac
   logic        res_vld_q;
   logic [1:0]  res_ch_q;
   logic [31:0] res_dat_q;
+  logic        result;
+  logic        result_gclk;
+  logic        output_gclk;
+
+  assign result = p1_vld_q && p1_sub_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p2_vld_q  <= 1'b0;
-      p2_ch_q   <= '0;
-      p2_dat_q  <= '0;
       res_vld_q <= 1'b0;
+    end else begin
+      p2_vld_q  <= result;
+      res_vld_q <= p2_vld_q;
+    end
+  end
+
+  // p2 is read only on p2_vld_q, so it loads only on subtraction results.
+  rim_cg u_result_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (result),
+    .test_en_i (scan_en),
+    .gclk_o    (result_gclk)
+  );
+
+  always_ff @(posedge result_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_ch_q  <= '0;
+      p2_dat_q <= '0;
+    end else begin
+      p2_ch_q  <= p1_ch_q;
+      p2_dat_q <= {res_im, res_re};
+    end
+  end
+
+  rim_cg u_output_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (p2_vld_q),
+    .test_en_i (scan_en),
+    .gclk_o    (output_gclk)
+  );
+
+  always_ff @(posedge output_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       res_ch_q  <= '0;
       res_dat_q <= '0;
     end else begin
-      p2_vld_q  <= p1_vld_q && p1_sub_q;
-      p2_ch_q   <= p1_ch_q;
-      p2_dat_q  <= {res_im, res_re};
-      res_vld_q <= p2_vld_q;
-      if (p2_vld_q) begin
-        res_ch_q  <= p2_ch_q;
-        res_dat_q <= p2_dat_q;
-      end
+      res_ch_q  <= p2_ch_q;
+      res_dat_q <= p2_dat_q;
     end
   end
 
