@@ -230,31 +230,53 @@ module rim_dechirp
   // PHASE ACCUMULATORS
   // P[n+1] = P[n] + F[n], F[n+1] = F[n] + 32 K, mod 2^24
   logic [7:0] phase_idx [8];
+  logic       slope_gclk;
+
+  rim_cg u_slope_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (start),
+    .test_en_i (scan_en),
+    .gclk_o    (slope_gclk)
+  );
 
   for (genvar t = 0; t < 8; t++) begin : g_trial
     logic [15:0] slope_q;
     logic [23:0] phase_q;
     logic [23:0] freq_q;
+    logic        trial_init;
+    logic        trial_step;
+    logic        phase_gclk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign trial_init = init2_q && (init2_trial_q == 3'(t));
+    assign trial_step = hold_q && (ctx_q == 2'(t / FFT_LANES));
+
+    always_ff @(posedge slope_gclk or negedge rst_n) begin
       if (!rst_n) begin
         slope_q <= 16'd0;
+      end else begin
+        slope_q <= slope[t];
+      end
+    end
+
+    rim_cg u_phase_cg (
+      .clk_i     (clk),
+      .rst_ni    (rst_n),
+      .en_i      (trial_init || trial_step),
+      .test_en_i (scan_en),
+      .gclk_o    (phase_gclk)
+    );
+
+    always_ff @(posedge phase_gclk or negedge rst_n) begin
+      if (!rst_n) begin
         phase_q <= 24'd0;
         freq_q  <= 24'd0;
+      end else if (trial_init) begin
+        phase_q <= init_phase;
+        freq_q  <= init_freq;
       end else begin
-        if (start) begin
-          slope_q <= slope[t];
-        end
-        if (init2_q && (init2_trial_q == 3'(t))) begin
-          freq_q <= init_freq;
-        end else if (hold_q && (ctx_q == 2'(t / FFT_LANES))) begin
-          freq_q <= freq_q + {{3{slope_q[15]}}, slope_q, 5'd0};
-        end
-        if (init2_q && (init2_trial_q == 3'(t))) begin
-          phase_q <= init_phase;
-        end else if (hold_q && (ctx_q == 2'(t / FFT_LANES))) begin
-          phase_q <= phase_q + freq_q;
-        end
+        phase_q <= phase_q + freq_q;
+        freq_q  <= freq_q + {{3{slope_q[15]}}, slope_q, 5'd0};
       end
     end
 
@@ -263,8 +285,11 @@ module rim_dechirp
   end
 
   // PHASOR STAGE
-  // The data registers of the pipeline load every cycle. Their inputs hold
-  // still between segments, so they do not toggle, and no enable mux is spent.
+  // Each stage's data is clocked while the valid before it, its own valid or
+  // init2_q is high. Their inputs still change in the cycle after a sample
+  // (context back to 0) and as context 0 takes its start values, which
+  // init2_q covers until they reach wr_dat. wr_* therefore match a free
+  // running clock also while wr_vld is low.
   logic [FFT_LANES-1:0][37:0] lane_phasor;
 
   for (genvar l = 0; l < FFT_LANES; l++) begin : g_phasor
@@ -277,17 +302,35 @@ module rim_dechirp
   logic [23:0]                ph_x_q;
   logic [FFT_LANES-1:0][37:0] ph_q;
   logic [12:0]                ph_xs_q;
+  logic                       phasor_load;
+  logic                       phasor_gclk;
+
+  assign phasor_load = hold_q || ph_vld_q || init2_q;
+
+  rim_cg u_phasor_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (phasor_load),
+    .test_en_i (scan_en),
+    .gclk_o    (phasor_gclk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ph_vld_q <= 1'b0;
+    end else begin
+      ph_vld_q <= hold_q;
+    end
+  end
+
+  always_ff @(posedge phasor_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       ph_ctx_q <= 2'd0;
       ph_n_q   <= 7'd0;
       ph_x_q   <= 24'd0;
       ph_q     <= '0;
       ph_xs_q  <= 13'd0;
     end else begin
-      ph_vld_q <= hold_q;
       ph_ctx_q <= ctx_q;
       ph_n_q   <= n_q;
       ph_x_q   <= x_q;
@@ -308,18 +351,36 @@ module rim_dechirp
   logic [1:0]                 mul_ctx_q;
   logic [6:0]                 mul_n_q;
   logic [FFT_LANES-1:0][31:0] lane_y;
+  logic                       product_load;
+  logic                       product_gclk;
 
   assign x_re  = ph_x_q[11:0];
   assign x_im  = ph_x_q[23:12];
   assign x_sum = ph_xs_q;
 
+  assign product_load = ph_vld_q || mul_vld_q || init2_q;
+
+  rim_cg u_product_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (product_load),
+    .test_en_i (scan_en),
+    .gclk_o    (product_gclk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_vld_q <= 1'b0;
+    end else begin
+      mul_vld_q <= ph_vld_q;
+    end
+  end
+
+  always_ff @(posedge product_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       mul_ctx_q <= 2'd0;
       mul_n_q   <= 7'd0;
     end else begin
-      mul_vld_q <= ph_vld_q;
       mul_ctx_q <= ph_ctx_q;
       mul_n_q   <= ph_n_q;
     end
@@ -339,7 +400,7 @@ module rim_dechirp
     assign plus   = ph_q[l][24:12];
     assign minus  = ph_q[l][37:25];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge product_gclk or negedge rst_n) begin
       if (!rst_n) begin
         k1_q <= 24'd0;
         k2_q <= 24'd0;
@@ -365,17 +426,35 @@ module rim_dechirp
   logic [6:0]                 wr_n_q;
   logic [FFT_LANES-1:0][31:0] wr_dat_q;
   logic                       done_q;
+  logic                       output_load;
+  logic                       output_gclk;
+
+  assign output_load = mul_vld_q || wr_vld_q || init2_q;
+
+  rim_cg u_output_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (output_load),
+    .test_en_i (scan_en),
+    .gclk_o    (output_gclk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_vld_q <= 1'b0;
-      wr_ctx_q <= 2'd0;
-      wr_n_q   <= 7'd0;
-      wr_dat_q <= '0;
       done_q   <= 1'b0;
     end else begin
       wr_vld_q <= mul_vld_q;
       done_q   <= wr_vld_q && (wr_n_q == 7'd127) && (wr_ctx_q == CTX_LAST);
+    end
+  end
+
+  always_ff @(posedge output_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ctx_q <= 2'd0;
+      wr_n_q   <= 7'd0;
+      wr_dat_q <= '0;
+    end else begin
       wr_ctx_q <= mul_ctx_q;
       wr_n_q   <= mul_n_q;
       wr_dat_q <= lane_y;

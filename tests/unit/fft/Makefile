@@ -4,7 +4,7 @@ SEED   ?= 1
 CASES  ?= 24
 KIT    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-RTL_SRC = $(RTL)/rim_pkg.sv $(RTL)/rim_sram_bank.sv $(RTL)/rim_fft_twiddle.sv \
+RTL_SRC = $(RTL)/rim_pkg.sv $(RTL)/rim_cg.sv ../../models/sg13g2_slgcp_1.v $(RTL)/rim_sram_bank.sv $(RTL)/rim_fft_twiddle.sv \
           $(RTL)/rim_fft_bfly.sv $(RTL)/rim_fft_peak.sv $(RTL)/rim_fft.sv $(RTL)/rim_dechirp.sv
 KIT_SRC = $(KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
@@ -44,8 +44,8 @@ run2: $(BUILD)/lanes2/Vtb_fft $(BUILD)/cases.hex
 	@grep -q "^BENCH PASS" $(BUILD)/lanes2.log
 
 lint:
-	verilator $(LFLAGS) --top-module rim_dechirp $(RTL)/rim_pkg.sv $(RTL)/rim_dechirp.sv
-	verilator $(LFLAGS) +define+RIM_LANES_2 --top-module rim_dechirp $(RTL)/rim_pkg.sv $(RTL)/rim_dechirp.sv
+	verilator $(LFLAGS) --top-module rim_dechirp $(RTL)/rim_pkg.sv $(RTL)/rim_cg.sv ../../models/sg13g2_slgcp_1.v $(RTL)/rim_dechirp.sv
+	verilator $(LFLAGS) +define+RIM_LANES_2 --top-module rim_dechirp $(RTL)/rim_pkg.sv $(RTL)/rim_cg.sv ../../models/sg13g2_slgcp_1.v $(RTL)/rim_dechirp.sv
 	verilator $(LFLAGS) --top-module rim_fft $(RTL_SRC) $(KIT_SRC)
 	verilator $(LFLAGS) +define+RIM_LANES_2 --top-module rim_fft $(RTL_SRC) $(KIT_SRC)
 
