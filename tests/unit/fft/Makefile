@@ -12,8 +12,8 @@ KIT_SRC = $(KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT)/RM_IHPSG13_2P_core_beh
 # An RTL assertion stops the simulation before the bench prints its verdict.
 VFLAGS  = --binary --timing --timescale 1ns/1ps -j 2 -Wno-lint -Wno-style --assert +define+FUNCTIONAL \
           --top-module tb_fft kit_waiver.vlt
-# Unused package constants and the open B_DOUT pin of the banks are expected.
-LFLAGS  = --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY +define+FUNCTIONAL kit_waiver.vlt
+# Unused package constants, the open B_DOUT pin of the banks and the cell model's timescale are expected.
+LFLAGS  = --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD +define+FUNCTIONAL kit_waiver.vlt
 
 .PHONY: all run run2 vectors lint clean
 
