@@ -43,13 +43,32 @@ module rim_envdet
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_vld_q   <= 1'b0;
+      s1_vld_q <= 1'b0;
+    end else begin
+      s1_vld_q <= in_vld;
+    end
+  end
+
+  // Stage 1 and stage 2 data share one gate, open while either stage takes a
+  // sample. A stage loaded in the other stage's cycle holds no sample, and its
+  // words are read only under its own valid.
+  logic stage_gclk;
+
+  rim_cg u_stage_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (in_vld | s1_vld_q),
+    .test_en_i (scan_en),
+    .gclk_o    (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       s1_first_q <= 1'b0;
       s1_ge7_q   <= 1'b0;
       s1_eq7_q   <= 1'b0;
       mag_q      <= 17'd0;
     end else begin
-      s1_vld_q   <= in_vld;
       s1_first_q <= in_first;
       s1_ge7_q   <= in_ge7;
       s1_eq7_q   <= in_eq7;
@@ -106,13 +125,19 @@ module rim_envdet
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_vld_q   <= 1'b0;
+      s2_vld_q <= 1'b0;
+    end else begin
+      s2_vld_q <= s1_vld_q;
+    end
+  end
+
+  always_ff @(posedge stage_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       s2_first_q <= 1'b0;
       s2_ge7_q   <= 1'b0;
       s2_eq7_q   <= 1'b0;
       avg_s2_q   <= 17'd0;
     end else begin
-      s2_vld_q   <= s1_vld_q;
       s2_first_q <= s1_first_q;
       s2_ge7_q   <= s1_ge7_q;
       s2_eq7_q   <= s1_eq7_q;

@@ -539,23 +539,25 @@ module rim_rawport
   logic [63:0] rdat_b;
 
   rim_sram_raw u_raw_a (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[0]),
-    .we    (mem_we[0]),
-    .addr  (mem_addr[0]),
-    .wdat  (mem_wdat[0]),
-    .rdat  (rdat_a)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (mem_req[0]),
+    .we      (mem_we[0]),
+    .addr    (mem_addr[0]),
+    .wdat    (mem_wdat[0]),
+    .rdat    (rdat_a)
   );
 
   rim_sram_raw u_raw_b (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[1]),
-    .we    (mem_we[1]),
-    .addr  (mem_addr[1]),
-    .wdat  (mem_wdat[1]),
-    .rdat  (rdat_b)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .req     (mem_req[1]),
+    .we      (mem_we[1]),
+    .addr    (mem_addr[1]),
+    .wdat    (mem_wdat[1]),
+    .rdat    (rdat_b)
   );
 
   // READ TAGS
@@ -583,14 +585,18 @@ module rim_rawport
   logic [63:0] res_q;
   logic        rsp_vld_q;
   logic [63:0] rsp_dat_q;
+  logic        rsp_set_q;    // eng_tset_q[RAW_RD_LAT-1] of the last cycle
   logic        rdy_q;
   logic        busy_q;
+  logic        response_sel;
+  logic        response_load;
+  logic        response_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_q     <= 64'd0;
       rsp_vld_q <= 1'b0;
-      rsp_dat_q <= 64'd0;
+      rsp_set_q <= 1'b0;
       rdy_q     <= 1'b0;
       busy_q    <= 1'b0;
     end else begin
@@ -600,9 +606,34 @@ module rim_rawport
         res_q <= 64'd0;
       end
       rsp_vld_q <= eng_tag_q[RAW_RD_LAT-1];
-      rsp_dat_q <= eng_tset_q[RAW_RD_LAT-1] ? rdat_b : rdat_a;
+      rsp_set_q <= eng_tset_q[RAW_RD_LAT-1];
       rdy_q     <= (qcnt_d <= 4'(ENG_QUEUE - ENG_RDY_FREE));
       busy_q    <= eng_req_vld || (qcnt_d != 4'd0) || eng_grant || (|eng_tag_q);
+    end
+  end
+
+  // eng_rsp_dat follows the selected macro's read data in every cycle, valid
+  // or not. That data changes only in the cycle a read tag reaches the last
+  // stage, so the gate opens then and when the selection changes.
+  always_comb begin
+    response_sel  = eng_tset_q[RAW_RD_LAT-1];
+    response_load = eng_tag_q[RAW_RD_LAT-1] || (response_sel != rsp_set_q)
+                    || (drn_tag_q[RAW_RD_LAT-1] && (drn_tset_q[RAW_RD_LAT-1] == response_sel));
+  end
+
+  rim_cg u_response_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (response_load),
+    .test_en_i (scan_en),
+    .gclk_o    (response_gclk)
+  );
+
+  always_ff @(posedge response_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_dat_q <= 64'd0;
+    end else begin
+      rsp_dat_q <= response_sel ? rdat_b : rdat_a;
     end
   end
 

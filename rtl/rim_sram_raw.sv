@@ -4,6 +4,7 @@ module rim_sram_raw
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,        // access in this cycle
   input  logic        we,         // 1: write, 0: read
@@ -31,8 +32,19 @@ module rim_sram_raw
     end
   end
 
-  // Loaded in every cycle: the macro ignores them while MEN is low.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Loaded only with a request. In other cycles they hold their last value
+  // instead of the arbiter's zero, which the macro ignores while MEN is low.
+  logic input_gclk;
+
+  rim_cg u_input_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (req),
+    .test_en_i (scan_en),
+    .gclk_o    (input_gclk)
+  );
+
+  always_ff @(posedge input_gclk or negedge rst_n) begin
     if (!rst_n) begin
       addr_q <= 9'd0;
       din_q  <= 64'd0;
@@ -67,11 +79,30 @@ module rim_sram_raw
   );
 
   // READ DATA REGISTER
-  // Captured every cycle: the macro holds its output between reads, and the
-  // raw port uses the register only in the cycle its read tag says so.
+  // The macro changes its output only on a read and holds it otherwise, so
+  // capturing in the cycle after each read gives the same register contents
+  // as capturing in every cycle.
+  logic        dout_vld_q;   // output updated by the read of the last cycle
   logic [63:0] rdat_q;
+  logic        read_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_vld_q <= 1'b0;
+    end else begin
+      dout_vld_q <= ren_q;
+    end
+  end
+
+  rim_cg u_read_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (dout_vld_q),
+    .test_en_i (scan_en),
+    .gclk_o    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_n) begin
     if (!rst_n) begin
       rdat_q <= 64'd0;
     end else begin
