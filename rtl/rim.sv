@@ -145,19 +145,38 @@ module rim
   eng_rsp_t [1:0] rsp_raw;
   eng_rsp_t [1:0] rsp_eng;
 
+  // Request and response words load only with their valid, because the raw
+  // port queues and the engine's response slots read them only then.
   for (genvar p = 0; p < 2; p++) begin : g_pass
-    rim_pipe #(.WIDTH($bits(eng_req_t)), .STAGES(1)) u_req_pipe (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (req_eng[p]),
-      .q     (req_raw[p])
+    localparam eng_req_t REQ_VALID = '{vld: 1'b1, default: '0};
+    localparam eng_req_t REQ_DATA  = '{vld: 1'b0, default: '1};
+    localparam eng_rsp_t RSP_VALID = '{rsp_vld: 1'b1, default: '0};
+    localparam eng_rsp_t RSP_DATA  = '{rsp_dat: '1, default: '0};
+
+    rim_pipe #(
+      .WIDTH  ($bits(eng_req_t)),
+      .STAGES (1),
+      .VALID  (REQ_VALID),
+      .DATA   (REQ_DATA)
+    ) u_req_pipe (
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .d       (req_eng[p]),
+      .q       (req_raw[p])
     );
 
-    rim_pipe #(.WIDTH($bits(eng_rsp_t)), .STAGES(1)) u_rsp_pipe (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (rsp_raw[p]),
-      .q     (rsp_eng[p])
+    rim_pipe #(
+      .WIDTH  ($bits(eng_rsp_t)),
+      .STAGES (1),
+      .VALID  (RSP_VALID),
+      .DATA   (RSP_DATA)
+    ) u_rsp_pipe (
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .d       (rsp_raw[p]),
+      .q       (rsp_eng[p])
     );
   end
 
