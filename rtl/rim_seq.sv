@@ -266,16 +266,34 @@ module rim_seq
 
   // DETECTION REGISTERS
   logic [1:0]       dv_q;
+  logic             det_gclk;
   logic [3:0]       db_q;
   logic [3:0][16:0] da_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dv_q <= 2'd0;
+    end else begin
+      dv_q <= det_vld;
+    end
+  end
+
+  // The results are read only under dv, so they load on the tag one stage
+  // earlier. It equals det_vld (a_det_align) and is local, while det_vld
+  // comes from the raw ports across the strip.
+  rim_cg u_det_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (tag_vld_q[SEQ_DET_LAT-2]),
+    .test_en_i (scan_en),
+    .gclk_o    (det_gclk)
+  );
+
+  always_ff @(posedge det_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       db_q <= 4'd0;
       da_q <= '0;
     end else begin
-      dv_q <= det_vld;
       db_q <= det_burst;
       da_q <= det_avg;
     end
