@@ -246,18 +246,25 @@ module rim_fft
   );
 
   // BUTTERFLIES
+  // Each butterfly stage is clocked only with a valid step, so res_a and res_b
+  // hold between steps. They are read only with res.vld.
+  logic [2:0]                bfly_vld;
   logic [FFT_BFLY-1:0][31:0] res_a;
   logic [FFT_BFLY-1:0][31:0] res_b;
 
+  assign bfly_vld = {ctl_q[FFT_BANK_RD_LAT+2].vld, ctl_q[FFT_BANK_RD_LAT+1].vld, opd.vld};
+
   for (genvar u = 0; u < FFT_BFLY; u++) begin : g_bfly
     rim_fft_bfly u_bfly (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .in_a  (opd_a[u]),
-      .in_b  (opd_b[u]),
-      .in_tw (tw),
-      .out_a (res_a[u]),
-      .out_b (res_b[u])
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .step_vld (bfly_vld),
+      .in_a     (opd_a[u]),
+      .in_b     (opd_b[u]),
+      .in_tw    (tw),
+      .out_a    (res_a[u]),
+      .out_b    (res_b[u])
     );
   end
 
@@ -304,6 +311,7 @@ module rim_fft
   rim_sram_bank u_bank0 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .rd_en   (rd_en[0]),
     .rd_addr (rd_addr[0]),
     .rd_vld  (rd_vld[0]),
@@ -316,6 +324,7 @@ module rim_fft
   rim_sram_bank u_bank1 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .rd_en   (rd_en[1]),
     .rd_addr (rd_addr[1]),
     .rd_vld  (rd_vld[1]),
@@ -328,6 +337,7 @@ module rim_fft
   rim_sram_bank u_bank2 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .rd_en   (rd_en[2]),
     .rd_addr (rd_addr[2]),
     .rd_vld  (rd_vld[2]),
@@ -340,6 +350,7 @@ module rim_fft
   rim_sram_bank u_bank3 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .rd_en   (rd_en[3]),
     .rd_addr (rd_addr[3]),
     .rd_vld  (rd_vld[3]),
@@ -354,13 +365,13 @@ module rim_fft
   logic [FFT_BANK_RD_LAT:1][1:0] ext_bank_q;
   logic                          ext_rd_rvld_q;
   logic [31:0]                   ext_rd_dat_q;
+  logic                          ext_rd_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ext_vld_q     <= '0;
       ext_bank_q    <= '0;
       ext_rd_rvld_q <= 1'b0;
-      ext_rd_dat_q  <= 32'd0;
     end else begin
       ext_vld_q[1]  <= ext_rd_vld;
       ext_bank_q[1] <= ext_rd_bank;
@@ -369,9 +380,22 @@ module rim_fft
         ext_bank_q[d] <= ext_bank_q[d-1];
       end
       ext_rd_rvld_q <= ext_vld_q[FFT_BANK_RD_LAT];
-      if (ext_vld_q[FFT_BANK_RD_LAT]) begin
-        ext_rd_dat_q <= rd_dat[ext_bank_q[FFT_BANK_RD_LAT]];
-      end
+    end
+  end
+
+  rim_cg u_ext_rd_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (ext_vld_q[FFT_BANK_RD_LAT]),
+    .test_en_i (scan_en),
+    .gclk_o    (ext_rd_gclk)
+  );
+
+  always_ff @(posedge ext_rd_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_rd_dat_q <= 32'd0;
+    end else begin
+      ext_rd_dat_q <= rd_dat[ext_bank_q[FFT_BANK_RD_LAT]];
     end
   end
 
@@ -399,6 +423,7 @@ module rim_fft
   rim_fft_peak u_peak (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .clr      (run),
     .in_vld   (cand_vld),
     .in_last  (cand_last),

@@ -4,7 +4,9 @@ module rim_fft_bfly
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
+  input  logic [2:0]  step_vld, // cycles 0 to 2, each stage holds without a step
   input  logic [31:0] in_a,    // {im, re}, cycle 0
   input  logic [31:0] in_b,
   input  logic [19:0] in_tw,   // {wi, wr}, cycle 0
@@ -33,8 +35,17 @@ module rim_fft_bfly
   logic signed [16:0] dif_re_q;
   logic signed [16:0] dif_im_q;
   logic        [19:0] tw_q;
+  logic               sum_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rim_cg u_sum_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (step_vld[0]),
+    .test_en_i (scan_en),
+    .gclk_o    (sum_gclk)
+  );
+
+  always_ff @(posedge sum_gclk or negedge rst_n) begin
     if (!rst_n) begin
       half_q   <= 32'd0;
       dif_re_q <= 17'sd0;
@@ -60,8 +71,17 @@ module rim_fft_bfly
   logic signed [26:0] ii_q;
   logic signed [26:0] ri_q;
   logic signed [26:0] ir_q;
+  logic               product_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rim_cg u_product_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (step_vld[1]),
+    .test_en_i (scan_en),
+    .gclk_o    (product_gclk)
+  );
+
+  always_ff @(posedge product_gclk or negedge rst_n) begin
     if (!rst_n) begin
       half_d_q <= 32'd0;
       rr_q     <= 27'sd0;
@@ -87,8 +107,17 @@ module rim_fft_bfly
 
   logic [31:0] out_a_q;
   logic [31:0] out_b_q;
+  logic        round_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rim_cg u_round_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (step_vld[2]),
+    .test_en_i (scan_en),
+    .gclk_o    (round_gclk)
+  );
+
+  always_ff @(posedge round_gclk or negedge rst_n) begin
     if (!rst_n) begin
       out_a_q <= 32'd0;
       out_b_q <= 32'd0;

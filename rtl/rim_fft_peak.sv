@@ -4,6 +4,7 @@ module rim_fft_peak
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        clr,       // restart the search
   input  logic                        in_vld,
@@ -46,15 +47,29 @@ module rim_fft_peak
     if (!rst_n) begin
       mag_vld_q  <= 1'b0;
       mag_last_q <= 1'b0;
-      mag_q      <= '0;
-      mag_key_q  <= '0;
     end else begin
       mag_vld_q  <= in_vld;
       mag_last_q <= in_vld && in_last;
-      if (in_vld) begin
-        mag_q     <= mag;
-        mag_key_q <= in_key;
-      end
+    end
+  end
+
+  logic mag_gclk;
+
+  rim_cg u_mag_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (in_vld),
+    .test_en_i (scan_en),
+    .gclk_o    (mag_gclk)
+  );
+
+  always_ff @(posedge mag_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag_q     <= '0;
+      mag_key_q <= '0;
+    end else begin
+      mag_q     <= mag;
+      mag_key_q <= in_key;
     end
   end
 
@@ -68,30 +83,55 @@ module rim_fft_peak
     if (!rst_n) begin
       pair_vld_q  <= 1'b0;
       pair_last_q <= 1'b0;
-      pair_mag_q  <= '0;
-      pair_key_q  <= '0;
     end else begin
       pair_vld_q  <= mag_vld_q;
       pair_last_q <= mag_last_q;
-      if (mag_vld_q) begin
-        for (int u = 0; u < FFT_BFLY; u++) begin
-          if (wins(mag_q[2*u+1], mag_key_q[2*u+1], mag_q[2*u], mag_key_q[2*u])) begin
-            pair_mag_q[u] <= mag_q[2*u+1];
-            pair_key_q[u] <= mag_key_q[2*u+1];
-          end else begin
-            pair_mag_q[u] <= mag_q[2*u];
-            pair_key_q[u] <= mag_key_q[2*u];
-          end
+    end
+  end
+
+  logic pair_gclk;
+
+  rim_cg u_pair_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (mag_vld_q),
+    .test_en_i (scan_en),
+    .gclk_o    (pair_gclk)
+  );
+
+  always_ff @(posedge pair_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_mag_q <= '0;
+      pair_key_q <= '0;
+    end else begin
+      for (int u = 0; u < FFT_BFLY; u++) begin
+        if (wins(mag_q[2*u+1], mag_key_q[2*u+1], mag_q[2*u], mag_key_q[2*u])) begin
+          pair_mag_q[u] <= mag_q[2*u+1];
+          pair_key_q[u] <= mag_key_q[2*u+1];
+        end else begin
+          pair_mag_q[u] <= mag_q[2*u];
+          pair_key_q[u] <= mag_key_q[2*u];
         end
       end
     end
   end
 
   // ACROSS BUTTERFLIES
+  // The merge stage and the running best share one gate to reach a useful
+  // width, so both keep their own load conditions behind it.
   logic        cand_vld;
   logic        cand_last;
   logic [16:0] cand_mag;
   logic [9:0]  cand_key;
+  logic        best_gclk;
+
+  rim_cg u_best_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (pair_vld_q | cand_vld | clr),
+    .test_en_i (scan_en),
+    .gclk_o    (best_gclk)
+  );
 
   if (FFT_BFLY == 2) begin : g_merge
     logic        merge_vld_q;
@@ -103,19 +143,23 @@ module rim_fft_peak
       if (!rst_n) begin
         merge_vld_q  <= 1'b0;
         merge_last_q <= 1'b0;
-        merge_mag_q  <= 17'd0;
-        merge_key_q  <= 10'd0;
       end else begin
         merge_vld_q  <= pair_vld_q;
         merge_last_q <= pair_last_q;
-        if (pair_vld_q) begin
-          if (wins(pair_mag_q[1], pair_key_q[1], pair_mag_q[0], pair_key_q[0])) begin
-            merge_mag_q <= pair_mag_q[1];
-            merge_key_q <= pair_key_q[1];
-          end else begin
-            merge_mag_q <= pair_mag_q[0];
-            merge_key_q <= pair_key_q[0];
-          end
+      end
+    end
+
+    always_ff @(posedge best_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        merge_mag_q <= 17'd0;
+        merge_key_q <= 10'd0;
+      end else if (pair_vld_q) begin
+        if (wins(pair_mag_q[1], pair_key_q[1], pair_mag_q[0], pair_key_q[0])) begin
+          merge_mag_q <= pair_mag_q[1];
+          merge_key_q <= pair_key_q[1];
+        end else begin
+          merge_mag_q <= pair_mag_q[0];
+          merge_key_q <= pair_key_q[0];
         end
       end
     end
@@ -139,18 +183,22 @@ module rim_fft_peak
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_q     <= 1'b0;
-      best_mag_q <= 17'd0;
-      best_key_q <= 10'h3ff;
+      done_q <= 1'b0;
     end else begin
       done_q <= cand_vld && cand_last;
-      if (clr) begin
-        best_mag_q <= 17'd0;
-        best_key_q <= 10'h3ff;
-      end else if (cand_vld && wins(cand_mag, cand_key, best_mag_q, best_key_q)) begin
-        best_mag_q <= cand_mag;
-        best_key_q <= cand_key;
-      end
+    end
+  end
+
+  always_ff @(posedge best_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_mag_q <= 17'd0;
+      best_key_q <= 10'h3ff;
+    end else if (clr) begin
+      best_mag_q <= 17'd0;
+      best_key_q <= 10'h3ff;
+    end else if (cand_vld && wins(cand_mag, cand_key, best_mag_q, best_key_q)) begin
+      best_mag_q <= cand_mag;
+      best_key_q <= cand_key;
     end
   end
 

@@ -4,6 +4,7 @@ module rim_sram_bank
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
@@ -36,15 +37,29 @@ module rim_sram_bank
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en_q   <= 1'b0;
+      wr_en_q <= 1'b0;
+    end else begin
+      wr_en_q <= wr_en;
+    end
+  end
+
+  logic write_gclk;
+
+  rim_cg u_write_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (wr_en),
+    .test_en_i (scan_en),
+    .gclk_o    (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_addr_q <= 8'd0;
       wr_dat_q  <= 32'd0;
     end else begin
-      wr_en_q <= wr_en;
-      if (wr_en) begin
-        wr_addr_q <= wr_addr;
-        wr_dat_q  <= wr_dat;
-      end
+      wr_addr_q <= wr_addr;
+      wr_dat_q  <= wr_dat;
     end
   end
 
@@ -91,20 +106,41 @@ module rim_sram_bank
   );
 
   // READ DATA REGISTER
-  // A_DOUT holds between reads, so the register loads every cycle without an enable.
+  // A_DOUT changes only on the edge of a read and holds otherwise, so the
+  // register is clocked in the cycle after a read. It is also clocked on the
+  // first edge after reset, to take the word A_DOUT holds from before reset.
   logic        rd_pend_q;
   logic        rd_vld_q;
+  logic        first_edge_q;
   logic [31:0] rd_dat_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_pend_q <= 1'b0;
-      rd_vld_q  <= 1'b0;
-      rd_dat_q  <= 32'd0;
+      rd_pend_q    <= 1'b0;
+      rd_vld_q     <= 1'b0;
+      first_edge_q <= 1'b1;
     end else begin
-      rd_pend_q <= rd_en_q;
-      rd_vld_q  <= rd_pend_q;
-      rd_dat_q  <= a_dout;
+      rd_pend_q    <= rd_en_q;
+      rd_vld_q     <= rd_pend_q;
+      first_edge_q <= 1'b0;
+    end
+  end
+
+  logic read_gclk;
+
+  rim_cg u_read_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (rd_pend_q | first_edge_q),
+    .test_en_i (scan_en),
+    .gclk_o    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_dat_q <= 32'd0;
+    end else begin
+      rd_dat_q <= a_dout;
     end
   end
 

@@ -4,16 +4,17 @@ SEED   ?= 1
 CASES  ?= 24
 KIT    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-RTL_SRC = $(RTL)/rim_pkg.sv $(RTL)/rim_sram_bank.sv $(RTL)/rim_fft_twiddle.sv \
+RTL_SRC = $(RTL)/rim_pkg.sv $(RTL)/rim_cg.sv $(RTL)/rim_sram_bank.sv $(RTL)/rim_fft_twiddle.sv \
           $(RTL)/rim_fft_bfly.sv $(RTL)/rim_fft_peak.sv $(RTL)/rim_fft.sv $(RTL)/rim_dechirp.sv
-KIT_SRC = $(KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_SRC = $(KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+          ../../models/sg13g2_slgcp_1.v
 
 # The bench itself is built without lint warnings; make lint holds the RTL to -Wall.
 # An RTL assertion stops the simulation before the bench prints its verdict.
 VFLAGS  = --binary --timing --timescale 1ns/1ps -j 2 -Wno-lint -Wno-style --assert +define+FUNCTIONAL \
           --top-module tb_fft kit_waiver.vlt
 # Unused package constants and the open B_DOUT pin of the banks are expected.
-LFLAGS  = --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY +define+FUNCTIONAL kit_waiver.vlt
+LFLAGS  = --lint-only --timescale 1ns/1ps -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY +define+FUNCTIONAL kit_waiver.vlt
 
 .PHONY: all run run2 vectors lint clean
 

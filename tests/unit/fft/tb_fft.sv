@@ -74,6 +74,7 @@ module tb_fft;
   rim_fft u_fft (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .dw_vld      (wr_vld),
     .dw_ctx      (wr_ctx),
     .dw_n        (wr_n),
