@@ -165,7 +165,10 @@ module rim_fft
   // Entry d holds the step issued d cycles ago. Operands arrive at
   // d = FFT_BANK_RD_LAT and results at d = LAT, where the places are formed again.
   step_t           iss;
+  // Valid and step fields sit behind different clocks
+  // verilator lint_off MULTIDRIVEN
   step_t [LAT:1]   ctl_q;
+  // verilator lint_on MULTIDRIVEN
   step_t           opd;
   step_t           res;
 
@@ -175,11 +178,51 @@ module rim_fft
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl_q <= '0;
+      for (int d = 1; d <= LAT; d++) begin
+        ctl_q[d].vld <= 1'b0;
+      end
     end else begin
-      ctl_q[1] <= iss;
+      ctl_q[1].vld <= iss.vld;
       for (int d = 2; d <= LAT; d++) begin
-        ctl_q[d] <= ctl_q[d-1];
+        ctl_q[d].vld <= ctl_q[d-1].vld;
+      end
+    end
+  end
+
+  // Step fields are read only with their valid, so they hold while no step is in flight.
+  logic ctl_en;
+  logic ctl_gclk;
+
+  always_comb begin
+    ctl_en = iss.vld;
+    for (int d = 1; d < LAT; d++) begin
+      ctl_en = ctl_en | ctl_q[d].vld;
+    end
+  end
+
+  rim_cg u_ctl_cg (
+    .clk_i     (clk),
+    .rst_ni    (rst_n),
+    .en_i      (ctl_en),
+    .test_en_i (scan_en),
+    .gclk_o    (ctl_gclk)
+  );
+
+  always_ff @(posedge ctl_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 1; d <= LAT; d++) begin
+        ctl_q[d].stage <= '0;
+        ctl_q[d].bfly  <= '0;
+        ctl_q[d].slot  <= '0;
+      end
+    end else begin
+      ctl_q[1].stage <= iss.stage;
+      ctl_q[1].bfly  <= iss.bfly;
+      ctl_q[1].slot  <= iss.slot;
+      for (int d = 2; d <= LAT; d++) begin
+        ctl_q[d].stage <= ctl_q[d-1].stage;
+        ctl_q[d].bfly  <= ctl_q[d-1].bfly;
+        ctl_q[d].slot  <= ctl_q[d-1].slot;
       end
     end
   end
