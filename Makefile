@@ -4,7 +4,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 CONFIG   := signoff/rim.toml
 
-.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck resets-selftest survivors survivors-selftest long long-selftest clockgate early signoff antenna-strict clean
+.PHONY: all ci model-test vectors vectors-check bench function lanes2 mutants xcheck resets-selftest survivors survivors-selftest long long-selftest clockgate clockgate-selftest early signoff antenna-strict clean
 
 all: bench
 
@@ -54,6 +54,17 @@ long-selftest:
 # flip-flops behind each clock gate and the gates' enable activity
 clockgate:
 	bash tests/clockgate/run.sh
+
+CG_NETLIST ?= build/flow/results/ihp-sg13g2/rim/base/1_2_yosys.v
+
+# the table again with the basis of the first group that has an enable taken out, which must fail
+clockgate-selftest:
+	mkdir -p build/verif/clockgate
+	awk -F, 'BEGIN { OFS = FS } NR > 1 && !done && $$3 != "" && $$4 == "narrow" { $$4 = ""; done = 1 } { print }' \
+	  tests/clockgate/ungated.csv > build/verif/clockgate/ungated_selftest.csv
+	! python3 tests/clockgate/cg_table.py --netlist $(CG_NETLIST) --netlist-role selftest \
+	  --activity build/verif/clockgate/workload.log --ungated build/verif/clockgate/ungated_selftest.csv \
+	  --out build/verif/clockgate/selftest.rst
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants

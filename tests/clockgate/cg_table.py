@@ -15,6 +15,9 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 FLOP = re.compile(r"^sg13g2_s?df")
 GATE_TYPE = "rim_cg"
 GATE_CELL = "sg13g2_slgcp_1"
+MIN_WIDTH = 32
+BUSY = 50.0
+BASES = ("narrow", "port", "busy", "synchroniser", "none")
 WIDTH = 88
 
 
@@ -30,6 +33,7 @@ def module_path(name):
 def read_netlist(path):
     text = open(path).read()
     modules = {}
+    ports = {}
     for m in MODULE.finditer(text):
         name = m.group(1).lstrip("\\")
         cells = []
@@ -39,7 +43,8 @@ def read_netlist(path):
                 continue
             cells.append((kind.lstrip("\\"), net_name(inst), {p: net_name(n) for p, n in PIN.findall(pins)}))
         modules[name] = cells
-    return modules
+        ports[name] = [q.strip().lstrip("\\").strip() for q in m.group(2).split(",")]
+    return modules, ports
 
 
 def clock_of_flops(modules):
@@ -59,11 +64,35 @@ def clock_of_flops(modules):
                 gate_clock[module_path(kind)] = local.get(pins.get("clk_i", ""), "other")
         for kind, inst, pins in cells:
             if FLOP.match(kind):
-                flops.append((module_path(name), inst, local.get(pins.get("CLK", ""), "other")))
+                flops.append((module_path(name), inst, local.get(pins.get("CLK", ""), "other"),
+                              name, pins.get("D", ""), pins.get("Q", "")))
             elif kind in modules and not kind.startswith(GATE_TYPE + "$"):
                 child = {p: local[n] for p, n in pins.items() if n in local}
                 todo.append((kind, child))
     return flops, gate_clock
+
+
+def top_ports(modules, ports):
+    """(module, port) pairs that rim wires straight to its own pins, and rim's own pin names."""
+    pins = set(ports["rim"])
+    direct = set()
+    for kind, inst, conn in modules["rim"]:
+        if kind in modules:
+            for port, text in conn.items():
+                words = set(re.findall(r"[A-Za-z_]\w*", text))
+                if words and words <= pins:
+                    direct.add((kind, port))
+    return pins, direct
+
+
+def at_pin(flop, pins, direct):
+    """A flip-flop whose D comes from, or whose Q drives, a pin of the block."""
+    _, _, _, module, d, q = flop
+    for net in (d, q):
+        base = re.sub(r"\[\d+\]$", "", net)
+        if (module == "rim" and base in pins) or (module, base) in direct:
+            return True
+    return False
 
 
 def register(path, inst):
@@ -128,7 +157,10 @@ def read_groups(path):
                 "enable": [glob(p) for p in row["enable"].split()],
                 "enable_text": row["enable"].strip(),
                 "reason": " ".join(row["reason"].split()),
+                "basis": (row.get("basis") or "").strip(),
                 "flops": 0,
+                "widths": collections.Counter(),
+                "off_pin": 0,
             })
     return groups
 
@@ -140,6 +172,33 @@ def percent(edges, enabled):
 def span(rates):
     lo, hi = min(rates), max(rates)
     return "%.2f%%" % lo if abs(hi - lo) < 5e-3 else "%.2f%% to %.2f%%" % (lo, hi)
+
+
+def enable_rates(group, probes):
+    return [percent(*probes[n]) for n in sorted(probes) if any(m.match(n) for m in group["enable"])]
+
+
+def basis_error(g, rates):
+    """Why a group's stated basis for staying ungated does not hold, or None."""
+    basis = g["basis"]
+    if basis not in BASES:
+        return "has no basis for staying ungated (one of %s)" % ", ".join(BASES)
+    if basis == "narrow":
+        name, width = g["widths"].most_common(1)[0]
+        return None if width < MIN_WIDTH else "is not narrow: %s has %d flops" % (name, width)
+    if basis == "port":
+        return None if not g["off_pin"] else "is not at the pins: %d flops neither load from nor drive a pin" % g["off_pin"]
+    if basis == "synchroniser":
+        odd = [r for r in g["widths"] if not r.endswith("sync_q")]
+        return None if not odd else "holds registers that are no synchroniser stage: %s" % ", ".join(sorted(odd)[:3])
+    if basis == "busy":
+        if not rates:
+            return "is called busy, but its enable was not counted"
+        return None if min(rates) >= BUSY else "is called busy, but its enable is high in only %.2f%% of cycles" % min(rates)
+    if g["enable"]:
+        return "loads on an enable (high in %s of cycles) and is left ungated without a reason" % (
+            span(rates) if rates else "an uncounted share")
+    return None
 
 
 def enable_text(group, probes):
@@ -186,10 +245,12 @@ def main(argv=None):
     parser.add_argument("--out", default="doc/clock_gates.rst")
     args = parser.parse_args(argv)
 
-    flops, gate_clock = clock_of_flops(read_netlist(args.netlist))
+    modules, ports = read_netlist(args.netlist)
+    flops, gate_clock = clock_of_flops(modules)
+    pins, direct = top_ports(modules, ports)
     gate_act, probes = read_activity(args.activity)
     groups = read_groups(args.ungated)
-    by_clock = collections.Counter(c for _, _, c in flops)
+    by_clock = collections.Counter(f[2] for f in flops)
     gated = sum(n for c, n in by_clock.items() if c.startswith("gate "))
     total = len(flops)
     errors = []
@@ -211,13 +272,16 @@ def main(argv=None):
 
     # UNGATED, first matching group
     unmatched = collections.Counter()
-    for path, inst, clock in flops:
+    for flop in flops:
+        path, inst, clock = flop[:3]
         if clock.startswith("gate "):
             continue
         name = register(path, inst)
         for g in groups:
             if any(m.match(name) for m in g["match"]):
                 g["flops"] += 1
+                g["widths"][name] += 1
+                g["off_pin"] += 0 if at_pin(flop, pins, direct) else 1
                 break
         else:
             unmatched[family(name)] += 1
@@ -231,7 +295,12 @@ def main(argv=None):
         activity = enable_text(g, probes) if args.activity else "not measured"
         if args.activity and g["enable"] and not activity:
             errors.append("enable '%s' of group '%s' matches no counter of the bench run" % (g["enable_text"], g["name"]))
-        group_rows.append([literal(g["name"]), count(g["flops"]), activity or "not counted", literal(g["reason"])])
+        if g["flops"] and args.activity:
+            why = basis_error(g, enable_rates(g, probes))
+            if why:
+                errors.append("group '%s' %s" % (g["name"], why))
+        group_rows.append([literal(g["name"]), count(g["flops"]), activity or "not counted", g["basis"],
+                           literal(g["reason"])])
     if errors:
         for e in errors:
             print("cg_table: " + e, file=sys.stderr)
@@ -275,8 +344,14 @@ def main(argv=None):
         "keep the RTL names, in the order of ``tests/clockgate/ungated.csv``. The first group "
         "that matches takes the register, and ``make clockgate`` fails if a register matches no "
         "group or a group matches no register.", "",
+        "Each group states its basis for staying ungated, and ``make clockgate`` fails where the "
+        "basis does not hold in the netlist or the bench run: ``narrow``, every register under "
+        "%d bits; ``port``, every flip-flop loads from or drives a pin of the block; ``busy``, "
+        "the enable is high in at least %d%% of cycles; ``synchroniser``, synchroniser stages "
+        "only; ``none``, the group has no enable. A group with a counted enable and any other "
+        "basis fails." % (MIN_WIDTH, BUSY), "",
     ]
-    doc += list_table(["Group", "Flip-flops", "Enable activity", "Reason"], group_rows, [22, 9, 19, 50])
+    doc += list_table(["Group", "Flip-flops", "Enable activity", "Basis", "Reason"], group_rows, [20, 8, 17, 9, 46])
     doc += ["Totals", "======", ""]
     doc += list_table(["Flip-flops", "Count"],
                       [["Behind a clock gate", count(gated)], ["Ungated", count(ungated)],
