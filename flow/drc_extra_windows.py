@@ -3,13 +3,16 @@
   $PYTHON_EXE flow/drc_extra_windows.py cut GDS TOP OUT_DIR WINDOW_UM MARGIN_UM
   $PYTHON_EXE flow/drc_extra_windows.py count OUT_DIR
 
-cut removes the SRAM macros (RM_IHPSG13_*, black boxes as in sign-off's drc),
-writes their outlines to macros.tsv and one GDS for each window of the die,
-grown by the margin, with its core in windows.tsv. count keeps each marker
+cut removes the SRAM macros (RM_IHPSG13_*, black boxes as in sign-off's drc)
+but keeps each macro's own metal that touches one of its LEF pins, so that a
+router stub still merges with the pin it lands on. It writes the outlines to
+macros.tsv and one GDS for each window of the die, grown by the margin, with
+its core in windows.tsv. count keeps each marker
 whose box centre lies in its window's core, so that a marker in two windows
 counts once, and says how many touch a removed macro's outline.
 """
 import collections
+import os
 import re
 import sys
 import xml.etree.ElementTree as ET
@@ -18,6 +21,37 @@ import klayout.db as db
 
 MACRO = re.compile(r"^RM_IHPSG13_(1P|2P)_\d+x\d+_c2_bm_bist$")
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map")
+LEF = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+
+
+def drawing_layers():
+    layers = {}
+    for line in open(KIT):
+        f = line.split()
+        if len(f) == 4 and f[1].startswith("NET,"):
+            layers[f[0]] = (int(f[2]), int(f[3]))
+    return layers
+
+
+def pin_rects(macro):
+    """LEF pin rectangles of a macro by layer, in um."""
+    rects = collections.defaultdict(list)
+    layer = None
+    in_pin = False
+    for line in open(os.path.join(LEF, macro + ".lef")):
+        f = line.replace(";", " ").split()
+        if not f:
+            continue
+        if f[0] == "PIN":
+            in_pin = True
+        elif f[0] == "END" and in_pin and len(f) > 1 and not f[1] == "PORT":
+            in_pin = False
+        elif in_pin and f[0] == "LAYER":
+            layer = f[1]
+        elif in_pin and f[0] == "RECT":
+            rects[layer].append(tuple(float(v) for v in f[1:5]))
+    return rects
 
 
 def cut(gds, top_name, out, window, margin):
@@ -32,9 +66,23 @@ def cut(gds, top_name, out, window, margin):
             if inst.cell_index in macros:
                 b = inst.dbbox()
                 f.write("%s\t%.3f\t%.3f\t%.3f\t%.3f\n" % (inst.cell.name, b.left, b.bottom, b.right, b.top))
+    layers = drawing_layers()
+    dbu = layout.dbu
+    kept = []
+    for ci in macros:
+        cell = layout.cell(ci)
+        for name, boxes in pin_rects(cell.name).items():
+            index = layout.layer(*layers[name])
+            pins = db.Region([db.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
+                              for x0, y0, x1, y1 in boxes])
+            metal = db.Region(layout.begin_shapes(ci, index)).interacting(pins)
+            for inst in top.each_inst():
+                if inst.cell_index == ci:
+                    kept.append((index, metal.transformed(inst.cplx_trans)))
     for ci in macros:
         layout.prune_cell(ci, -1)
-    dbu = layout.dbu
+    for index, region in kept:
+        top.shapes(index).insert(region)
     box = top.bbox()
     step = round(window / dbu)
     grow = round(margin / dbu)
@@ -58,7 +106,7 @@ def cut(gds, top_name, out, window, margin):
         for row in rows:
             f.write("%s\t%.3f\t%.3f\t%.3f\t%.3f\n" % row)
     print(f"windows: {len(rows)} windows of {window} um with {margin} um margins, "
-          f"{len(macros)} macro cells removed")
+          f"{len(macros)} macro cells removed, {sum(r.count() for _, r in kept)} pin polygons kept")
 
 
 def count(out):

@@ -45,6 +45,10 @@ Conventions
 * A pulse is high for one cycle. A level is held until acknowledged.
 * Every macro input is driven from a register; every macro output is captured in
   a register before any logic.
+* A register that loads on an enable, or whose data travels with a valid,
+  sits behind a ``rim_cg`` gate opened by that enable or valid. Valids,
+  synchronisers, the port registers and registers under 32 bits are clocked
+  directly, each group with its basis in the table of the Clock gates note.
 * Signals between ``rim_seq`` and the raw ports are registered at both ends and
   wired directly. Between ``rim_eng`` and each raw port, ``rim`` adds one more
   register stage each way, so the 1.4 mm passes never limit the period.
@@ -401,13 +405,15 @@ Signal              Dir  W      Meaning
 ==================  ===  =====  =============================================================
 
 The raw macros hold whole words, so their bit masks are tied high. Clock
-gates (``rim_cg``) hold the skid, each fill buffer entry and each engine
-request queue entry, and are enabled only in the cycle the register is loaded.
+gates (``rim_cg``) hold the skid, each fill buffer entry, each engine
+request queue entry and the engine response word, and are enabled only in the
+cycle the register is loaded.
 A fill buffer entry holds the sample word only: entries reach their macro in
 sample order from sample 0 and the buffer is empty at an accepted sample 0, so
 the write address is a count of fill writes and the set is that of the open
-chirp. The macro address and data registers of ``rim_sram_raw`` load in every
-cycle; the macro ignores them while ``A_MEN`` is low.
+chirp. The macro address and data registers of ``rim_sram_raw`` load only on
+a request and hold in between, which the macro ignores while ``A_MEN`` is low.
+Its read data register loads in the cycle after a read.
 
 rim_envdet
 ----------
@@ -416,7 +422,7 @@ rim_envdet
 Signal              Dir  W      Meaning
 ==================  ===  =====  =============================================================
 ``clk``, ``rst_n``  in   1
-``scan_en``         in   1      test enable of the window clock gate
+``scan_en``         in   1      test enable of the window and stage clock gates
 ``in_vld``          in   1      sample of an accepted chirp, from the raw port input register
 ``in_first``        in   1      sample 0
 ``in_ge7``          in   1      index >= 7
@@ -466,7 +472,7 @@ rim_seq
 Signal              Dir  W       Meaning
 ==================  ===  ======  ============================================================
 ``clk``, ``rst_n``  in   1
-``scan_en``         in   1       test enable of the active-set and job-slot clock gates
+``scan_en``         in   1       test enable of the clock gates
 ``smp_vld``         in   1       pin
 ``res_vld``         out  1       pin
 ``cfg``             in   cfg_t   committed set from ``rim_ring``
