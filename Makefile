@@ -84,8 +84,9 @@ early: place
 # check runs; the target fails at the end if any failed or the verdict is not
 # SIGNOFF PASS.
 SIGNOFF_OUT   = build/signoff/final
-FINAL_VARIANT = $(ECO_VARIANT)_antenna
+FINAL_VARIANT = eco2_antenna
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rim/$(FINAL_VARIANT)
+ANTENNA_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rim/$(ECO_VARIANT)_antenna
 spef_copy = mkdir -p $(2) && \
   cp $(1)/parasitics/slow_1p08V_125C.spef $(2)/slow.spef && \
   cp $(1)/parasitics/fast_1p32V_m40C.spef $(2)/fast.spef
@@ -94,9 +95,26 @@ signoff: final
 	$(call spef_copy,build/signoff/base_parasitics,build/spef_base)
 	$(MAKE) eco ECO_SPEF_DIR=build/spef_base ECO_TIMING=1
 	$(MAKE) eco-antenna
+	$(MAKE) signoff-eco2
+	$(MAKE) signoff-views
+	$(MAKE) signoff-checks
+
+# Second timing round on sign-off's extraction of the first round's result:
+# the first round's own reroutes (1,375 nets in R3) left scan hops and gated
+# captures up to 0.09 ns short of hold.
+.PHONY: signoff-eco2 signoff-views signoff-checks
+signoff-eco2:
+	$(SIGNOFF) run $(CONFIG) -D variant=$(ECO_VARIANT)_antenna --only parasitics --out build/signoff/antenna_parasitics
+	$(call spef_copy,build/signoff/antenna_parasitics,build/spef_antenna)
+	$(MAKE) eco ECO_FROM=$(ANTENNA_RESULTS)/6_final.odb ECO_VARIANT=eco2 ECO_SPEF_DIR=build/spef_antenna ECO_TIMING=1
+	$(MAKE) eco-antenna ECO_VARIANT=eco2
+
+signoff-views:
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FINAL_VARIANT) --only parasitics --out build/signoff/final_parasitics
 	$(call spef_copy,build/signoff/final_parasitics,build/spef_final)
 	$(MAKE) -j2 views VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_SPEF_DIR=build/spef_final
+
+signoff-checks:
 	rm -f build/signoff_checks.failed build/signoff_final.txt
 	$(MAKE) -k -j4 --output-sync=target signoff-final signoff-own || touch build/signoff_checks.failed
 	tail -n 1 build/signoff_final.txt | grep -q '^SIGNOFF PASS'

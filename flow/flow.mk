@@ -164,11 +164,11 @@ scan-order-study-placed scan-order-study-leaf: scan-order-study-%:
 # HOLD CELLS
 # Delay cells of HOLD_ODB (default the final variant's database) by the load
 # that each chain of them drives
-HOLD_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/rim/eco_antenna/6_final.odb
+HOLD_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/rim/eco2_antenna/6_final.odb
 # CLOCK NETWORK CENSUS
 # Cells, nets and routed wire of each clock's network on a routed database;
 # fails where a clock net has no wire
-CENSUS_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/rim/eco_antenna/6_final.odb
+CENSUS_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/rim/eco2_antenna/6_final.odb
 .PHONY: clock-census
 clock-census:
 	test -f $(CENSUS_ODB)
@@ -179,7 +179,7 @@ clock-census:
 
 # CLOCK PICTURE
 # clk registers coloured by tap, with the trunk, of a routed database
-PICTURE_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/rim/eco_antenna/6_final.odb
+PICTURE_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/rim/eco2_antenna/6_final.odb
 PICTURE_PNG ?= $(FLOW_WORK)/rim_clock.png
 .PHONY: clock-picture
 clock-picture:

@@ -3,7 +3,8 @@ design = "design.json"
 patience = 4
 
 # The flow's variant: base, eco after the ECO stage (make eco), eco_antenna
-# after its antenna round (make eco-antenna)
+# after its antenna round (make eco-antenna), eco2 and eco2_antenna after the
+# second timing round (make signoff-eco2)
 [vars]
 variant = "base"
 
