@@ -37,18 +37,17 @@ GDS                        ``rim.gds``                           the flow's fina
 
 The LEF and the two Liberty files are committed under ``views/``, and the
 other views come from the build. The committed files were written from run
-D4's final database with sign-off's extraction: release 1.2, rebuilt byte
-for byte by run R2 from a clean checkout. Release 1.1's, from run D2
-and rebuilt byte for byte by R1, are at ``0905db8``; release 1.0's, from run
-P8, at ``bd6fbba``.
+R3's final database with sign-off's extraction (release 1.3). Release 1.2's,
+from run D4 and rebuilt byte for byte by R2, are at ``bc319a5``; release
+1.1's at ``0905db8``; release 1.0's at ``bd6fbba``.
 ``make views-check`` compares the port slacks of the Liberty views with flat
-timing of the block at slow and fast, with a tolerance of 0.060 ns. On D4 the
-largest difference is 0.035 ns (``res_dat[88]`` setup at slow; D2: 0.037 ns),
+timing of the block at slow and fast, with a tolerance of 0.060 ns. On R3 the
+largest difference is 0.039 ns (``res_dat[101]`` setup at slow; D4: 0.035 ns),
 and every bus reads within that at both corners.
 
 Every port drives or is driven by one buffer placed at its pin, so a data
 input presents at most 11 fF to the SoC and the clock inputs 17.8 fF
-(``clk``) and 18.2 fF (``ring_clk``) at slow (release 1.1: 17.9 fF each;
+(``clk``) and 18.0 fF (``ring_clk``) at slow (release 1.2: 17.8 and 18.2 fF;
 release 1.0: 147 and 182 fF).
 
 Notes on the views:
@@ -102,7 +101,7 @@ Clocks
 ======
 
 Both clocks enter on the west edge, and each pin drives one sg13g2_buf_16
-placed at the core edge beside it. ``clk`` reaches the core registers, the 80
+placed at the core edge beside it. ``clk`` reaches the core registers, the 160
 clock gates and the eight macros through a buffered trunk along the channel
 centre and 16 taps, 8 columns by 2 rows of 582 x 582 um, with the tree
 builder's trees below each tap and each gate (block plan, Clocks).
@@ -111,36 +110,37 @@ placer puts 0.4 to 1.45 mm from the west edge. Clock nets
 drive at most 8 sinks. The port budgets count from the mean register
 arrival, so the SoC balances its clocks to the mean insertion below.
 
-The table holds the figures of run D4 (release 1.2, which run R2 rebuilt
-with equal figures), whose views are committed, measured by
-``make measure`` on its final database with sign-off's extracted parasitics
-(``runs/measure_d4.txt``). Release 1.1's are in ``runs/measure_d2.txt``
-(``clk`` 2.436 ns mean and 0.484 ns spread at slow, ``ring_clk`` 1.175 and
-0.215 ns), release 1.0's in ``runs/measure_p8.txt``.
+The table holds the figures of run R3 (release 1.3), whose views are
+committed, measured by ``make measure`` on its final database with sign-off's
+extracted parasitics (``runs/measure_r3.txt``). Release 1.2's are in
+``runs/measure_d4.txt`` (``clk`` 2.449 ns mean and 0.402 ns spread at slow,
+``ring_clk`` 1.179 and 0.213 ns).
 
 ========  =====  ======  ======  ========  ========  ========  ========
 Clock     Mode   Corner  Sinks   Min, ns   Mean, ns  Max, ns   Spread, ns
 ========  =====  ======  ======  ========  ========  ========  ========
-clk       func   slow    13,202  2.214     2.449     2.616     0.402
-clk       func   fast    13,202  1.001     1.120     1.186     0.184
-clk       shift  slow    13,202  2.214     2.449     2.616     0.402
-clk       shift  fast    13,202  1.001     1.120     1.186     0.184
-ring_clk  func   slow    630     1.007     1.179     1.220     0.213
-ring_clk  func   fast    630     0.468     0.543     0.564     0.096
-ring_clk  shift  slow    630     1.007     1.179     1.220     0.213
-ring_clk  shift  fast    630     0.468     0.543     0.564     0.096
-SRAM clk  both   slow    12      1.771     -         2.126     -0.678 to -0.323 from the clk mean
-SRAM clk  both   fast    12      0.823     -         0.964     -0.296 to -0.156 from the clk mean
+clk       func   slow    13,217  2.918     3.520     4.405     1.488
+clk       func   fast    13,217  1.288     1.527     1.890     0.602
+clk       shift  slow    13,217  2.918     3.520     4.405     1.488
+clk       shift  fast    13,217  1.288     1.527     1.890     0.602
+ring_clk  func   slow    630     1.162     1.225     1.293     0.132
+ring_clk  func   fast    630     0.531     0.563     0.594     0.063
+ring_clk  shift  slow    630     1.162     1.225     1.293     0.132
+ring_clk  shift  fast    630     0.531     0.563     0.594     0.063
+SRAM clk  both   slow    12      2.740     -         3.372     -0.779 to -0.148 from the clk mean
+SRAM clk  both   fast    12      1.188     -         1.445     -0.339 to -0.082 from the clk mean
 ========  =====  ======  ======  ========  ========  ========  ========
 
 Insertion is measured at the register clock pins, and spread is max minus
 min. The SRAM clock pins are placed at least 0.3 ns ahead of the register
-mean at slow on purpose (block plan, SRAM read path).
-The 476 port registers lie within 0.235 ns of their clock's mean at slow and
-0.118 ns at fast, against a limit of 3% of the period or 500 ps. The flow's
+mean at slow on purpose (block plan, SRAM read path); in release 1.3 the
+nearest is 0.148 ns ahead, because most registers now arrive late through
+their clock gates. The 393 port registers lie within 0.358 ns of their
+clock's mean at slow and 0.159 ns at fast, against a limit of 3% of the
+period or 500 ps. The flow's
 clock-tree report gives larger skews, because ``report_clock_skew`` counts
 uncertainty and reconvergence. The clock pins present 17.8 fF (``clk``) and
-18.2 fF (``ring_clk``) in the slow Liberty, the inputs of their pin buffers.
+18.0 fF (``ring_clk``) in the slow Liberty, the inputs of their pin buffers.
 
 The two clocks are asynchronous. Each crossing is a toggle handshake inside
 the block, and the hand-off SDC bounds it with
@@ -163,12 +163,12 @@ Metal5     horizontal  1.6 um, 25.2 um       over each macro only, to its Metal4
 TopMetal1  vertical    2.2 um, 75.6 um       supply pins and straps, one pair per pitch
 =========  ==========  ====================  ==========================================
 
-Static IR drop with ideal supplies at the TopMetal1 pins was 0.092% (1.11 mV)
-in sign-off run D4, against a limit of 3% per rail (release 1.1: 0.096%,
-release 1.0: 0.089%). The drop in the SoC's grid adds to this. Power in the
-workload bench was 88.49 mW in the same run (clock network 33.22 mW,
-sequential 40.67 mW, macros 7.66 mW; release 1.1: 113.39 mW with 57.89 mW of
-clock; release 1.0: 106.76 mW with 50.85 mW).
+Static IR drop with ideal supplies at the TopMetal1 pins was 0.103% (1.24 mV)
+in sign-off run R3, against a limit of 3% per rail (release 1.2: 0.092%).
+The drop in the SoC's grid adds to this. Power in the workload bench was
+57.83 mW in the same run (clock network 23.66 mW, sequential 19.52 mW, macros
+7.42 mW; release 1.2: 88.49 mW with 33.22 mW of clock and 40.67 mW
+sequential).
 
 Reset
 =====
@@ -188,12 +188,12 @@ Scan
 All flip-flops are scan flops in eight chains. Chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``. Within each chain the flops are ordered
 by clock leaf after the tree (``flow/scan_order.tcl``). The lengths are
-those of runs D2 and D4 (the same), checked by ``make scan-flush`` on each final netlist.
+those of run R3, checked by ``make scan-flush`` on its final netlist.
 
 =======  ============  ===============
 Chains   Clock         Flops per chain
 =======  ============  ===============
-0 to 6   ``clk``       1,886 or 1,887
+0 to 6   ``clk``       1,888 or 1,889
 7        ``ring_clk``  630
 =======  ============  ===============
 

@@ -94,8 +94,8 @@ pins. TopMetal2 is left to the SoC.
 Clocks
 ======
 
-``clk`` enters on the west edge at y = 674 um and reaches about 8,300 ungated
-registers, 80 clock gates with 5,000 registers behind them and 12 SRAM clock
+``clk`` enters on the west edge at y = 674 um and reaches about 2,350 ungated
+registers, 160 clock gates with 10,900 registers behind them and 12 SRAM clock
 pins, spread over the whole 4,657 um strip. ``ring_clk`` serves only the ring
 node (630 registers, placed 0.4 to 1.45 mm from the west edge) and keeps the
 tree builder's own tree. Both pins drive one buffer each, so the SoC sees one buffer input per

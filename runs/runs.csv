@@ -32,3 +32,6 @@ R1,0905db8,eco,0.342,0.00,0.079,,0,109074,1896803,4656.96x1164.24,make signoff f
 D3,b477c7b,eco,0.208,0.00,0.059,,0,107861,1834992,4656.96x1164.24,T13 tree flags and deep gates grouped by own insertion; from P8's placement; clk mean 2.469 ns spread 0.402 ns; ring_clk 1.198/0.261 ns; clock power 33.13 mW (total 88.40); 1261 hold cells; sign-off failed only on rebuilt; strict antenna deck 8 markers at one buffer input (ratio 200.24)
 D4,be10aa2,eco,0.256,0.00,0.063,,0,107841,1836891,4656.96x1164.24,D3's tree with ring_clk's tree swapped to sg13g2_buf_16 after the builder and a first ECO antenna round that always repairs; from P8's placement; clk mean 2.449 ns spread 0.402 ns; ring_clk 1.179/0.213 ns; clock power 33.22 mW (total 88.49); 1249 hold cells; strict antenna deck 0 markers; sign-off failed on rebuilt (views of release 1.1) and on mutants (the bench's script was busy at start; --only mutants then passed)
 R2,bc319a5,eco,0.256,0.00,0.063,,0,107841,1836891,4656.96x1164.24,make signoff from a clean checkout of release 1.2: 2 h 27 min; every own check passes; its sign-off run SIGNOFF PASS 29 checks with lock not applicable (no locked folder beside the clone); make signoff-final again with it: SIGNOFF PASS 30 checks (lock included); D4 rebuilt exactly (databases by checksum and views byte for byte); --release SIGNOFF PASS 31 checks
+T16,73d3f88,cts,0.14,,0.05,,,,,4656.96x1164.24,scout: make cts in the working tree on the gated RTL before the FFT step-field gate; 159 gates on clk; every gate enable at least 1.4 ns inside its cycle; 1309 hold buffers
+R3,b4511ba,eco,0.070,0.00,-0.091,,0,,1890200,4656.96x1164.24,make signoff from a clean checkout of release 1.3's RTL and flow: 3 h 17 min; sign-off failed on hold (scan hops into u_ring.cfg_q and gated captures of u_seq.da_q; 24 endpoints at fast) and on rebuilt (release 1.2's views); 57.77 mW; strict antenna deck 10 markers at one flop
+R3,dacc89f,eco2,0.068,0.00,0.031,,0,107651,1893671,4656.96x1164.24,second timing round in the same clone (make signoff-eco2 signoff-views signoff-checks) with the views of 785db05: SIGNOFF PASS 30 checks; 57.83 mW (clock 23.66); clk mean 3.520 ns spread 1.488 ns; 2689 hold cells; 11461 of 13854 flops behind 163 gates; strict antenna deck 10 markers at u_dechirp/g_lane[3].k2_q[13]
