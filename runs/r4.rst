@@ -130,7 +130,7 @@ Not run
   equal R3's as well, the last written at 04:04. At the landing it was in the strict
   deck of its diode round, about 1 h 45 min short of its end, so the diode
   round, the views and the checks have not been repeated from a clean
-  checkout.
+  checkout. Its diode round ended later beside run R6 (run record R6).
 - The kit's extra DRC rules ran only as the windowed stand-in: ``make
   drc-extra-windows`` on R4's GDS from 02:02, beside R5, ended in 29 min
   with 0 markers in 64 windows (``runs/drc_extra_windows_r14.txt``). One

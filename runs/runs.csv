@@ -36,4 +36,5 @@ T16,73d3f88,cts,0.14,,0.05,,,,,4656.96x1164.24,scout: make cts in the working tr
 R3,b4511ba,eco,0.070,0.00,-0.091,,0,,1890200,4656.96x1164.24,make signoff from a clean checkout of release 1.3's RTL and flow: 3 h 17 min; sign-off failed on hold (scan hops into u_ring.cfg_q and gated captures of u_seq.da_q; 24 endpoints at fast) and on rebuilt (release 1.2's views); 57.77 mW; strict antenna deck 10 markers at one flop
 R3,dacc89f,eco2,0.068,0.00,0.031,,0,107651,1893671,4656.96x1164.24,second timing round in the same clone (make signoff-eco2 signoff-views signoff-checks) with the views of 785db05: SIGNOFF PASS 30 checks; 57.83 mW (clock 23.66); clk mean 3.520 ns spread 1.488 ns; 2689 hold cells; 11461 of 13854 flops behind 163 gates; strict antenna deck 10 markers at u_dechirp/g_lane[3].k2_q[13]
 R4,6529d0b,eco2_antenna_diodes,0.068,0.00,0.031,,0,107652,1893677,4656.96x1164.24,make eco-diodes on R3's eco2_antenna database in its clone: one diode on u_dechirp/_00466_ (D of u_dechirp/g_lane[3].k2_q[13]); make signoff-checks with the views of 8d502d1: SIGNOFF PASS 30 checks; every own check passes; strict antenna deck 0 markers; 57.83 mW (clock 23.66); clock wire 540504 um
-R5,6529d0b,eco2_antenna,,,,,,,,4656.96x1164.24,make signoff from a clean checkout of 6529d0b (release 1.4's recipe): synthesis netlist and every database up to eco2_antenna equal to R3's by sha1; stopped at the landing in the diode round's strict deck
+R5,6529d0b,eco2_antenna,,,,,,,,4656.96x1164.24,make signoff from a clean checkout of 6529d0b (release 1.4's recipe): synthesis netlist and every database up to eco2_antenna equal to R3's by sha1; stopped at the landing in the diode round's strict deck; its diode round ended later beside R6, database equal to R4's by sha1; views and checks not run
+R6,6c3ba87,eco2_antenna_diodes,0.068,0.00,0.031,,0,107652,1893677,4656.96x1164.24,make signoff from a clean checkout of 6c3ba87 (release 1.4's recipe): 6 h 26 min on 8 threads; SIGNOFF PASS 30 checks; every own check passes; strict antenna deck 0 markers; every database and the views equal to R3's and R4's; runs/signoff.csv rewritten unchanged
