@@ -36,20 +36,17 @@ GDS                        ``rim.gds``                           the flow's fina
 =========================  ====================================  ==============================================
 
 The LEF and the two Liberty files are committed under ``views/``, and the
-other views come from the build. The committed files were written from run
-R4's final database with sign-off's extraction (release 1.4). Release 1.3's
-are at ``0b49b90`` and release 1.2's,
-from run D4 and rebuilt byte for byte by R2, are at ``bc319a5``; release
-1.1's at ``0905db8``; release 1.0's at ``bd6fbba``.
+other views come from the build. The committed files are release 1.4's,
+written from its final database with sign-off's extraction, and ``make
+signoff`` of run R6 rebuilt them byte for byte.
 ``make views-check`` compares the port slacks of the Liberty views with flat
-timing of the block at slow and fast, with a tolerance of 0.060 ns. On R4 the
-largest difference is 0.039 ns (``res_dat[101]`` setup at slow; D4: 0.035 ns),
-and every bus reads within that at both corners.
+timing of the block at slow and fast, with a tolerance of 0.060 ns. In run R6
+the largest difference is 0.039 ns (``res_dat[101]`` setup at slow), and
+every bus reads within that at both corners.
 
 Every port drives or is driven by one buffer placed at its pin, so a data
 input presents at most 11 fF to the SoC and the clock inputs 17.8 fF
-(``clk``) and 18.0 fF (``ring_clk``) at slow (release 1.2: 17.8 and 18.2 fF;
-release 1.0: 147 and 182 fF).
+(``clk``) and 18.0 fF (``ring_clk``) at slow.
 
 Notes on the views:
 
@@ -111,11 +108,9 @@ placer puts 0.4 to 1.45 mm from the west edge. Clock nets
 drive at most 8 sinks. The port budgets count from the mean register
 arrival, so the SoC balances its clocks to the mean insertion below.
 
-The table holds the figures of run R4 (release 1.4), whose views are
-committed, measured by ``make measure`` on its final database with sign-off's
-extracted parasitics (``runs/measure_r4.txt``). Release 1.2's are in
-``runs/measure_d4.txt`` (``clk`` 2.449 ns mean and 0.402 ns spread at slow,
-``ring_clk`` 1.179 and 0.213 ns).
+The table holds release 1.4's figures, measured by ``make measure`` on its
+final database with sign-off's extracted parasitics (``runs/measure_r4.txt``;
+run R6 gave the same reports).
 
 ========  =====  ======  ======  ========  ========  ========  ========
 Clock     Mode   Corner  Sinks   Min, ns   Mean, ns  Max, ns   Spread, ns
@@ -152,8 +147,8 @@ Power
 
 VDD and VSS are the only supplies. The SRAM supplies ``VDD!`` and
 ``VDDARRAY!`` join VDD, and ``VSS!`` joins VSS, inside the block. The block's
-supply pins are its TopMetal1 straps (61 VDD and 62 VSS pin shapes in run
-P5e), and the SoC reaches them from TopMetal2.
+supply pins are its TopMetal1 straps (61 VDD and 62 VSS pin shapes), and
+the SoC reaches them from TopMetal2.
 
 =========  ==========  ====================  ==========================================
 Layer      Direction   Width, pitch          Role
@@ -165,11 +160,10 @@ TopMetal1  vertical    2.2 um, 75.6 um       supply pins and straps, one pair pe
 =========  ==========  ====================  ==========================================
 
 Static IR drop with ideal supplies at the TopMetal1 pins was 0.103% (1.24 mV)
-in sign-off run R4, against a limit of 3% per rail (release 1.2: 0.092%).
+in sign-off run R6, against a limit of 3% per rail.
 The drop in the SoC's grid adds to this. Power in the workload bench was
 57.83 mW in the same run (clock network 23.66 mW, sequential 19.52 mW, macros
-7.42 mW; release 1.2: 88.49 mW with 33.22 mW of clock and 40.67 mW
-sequential).
+7.42 mW).
 
 Reset
 =====
@@ -189,7 +183,7 @@ Scan
 All flip-flops are scan flops in eight chains. Chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``. Within each chain the flops are ordered
 by clock leaf after the tree (``flow/scan_order.tcl``). The lengths are
-those of run R4, checked by ``make scan-flush`` on its final netlist.
+those of run R6, checked by ``make scan-flush`` on its final netlist.
 
 =======  ============  ===============
 Chains   Clock         Flops per chain
@@ -239,7 +233,7 @@ Metal fill and density
 The block is handed over without metal fill (``USE_FILL`` is 0 in the flow).
 The SoC fills the whole chip, the block area included, and checks the density
 rules on the filled chip. The block's own DRC does not check density (sign-off
-run P5e). Fill at chip level covers the block and the seams where it abuts
+notes that density was not checked). Fill at chip level covers the block and the seams where it abuts
 its neighbours uniformly, and it lets the block's routed database be changed
 by an ECO without removing fill first. In run P5e the ECO wires ran over fill
 that was kept in the routed database and gave 205 routing shorts, 16 LVS
